@@ -360,6 +360,10 @@ u_md1       south, 2,287.36                     MX           north
 u_dec1      south, 2,744.00                     MX           north
 =========== =================================== ============ =============
 
+The two SRAMs of a middle pair stand 2 um apart. Their N-wells along the
+shared edge are on different supplies, and the kit asks for 1.8 um of P-well
+between such N-wells (rule NW.b1), which abutted pairs broke.
+
 The middle row splits the west part into an upper and a lower lane, which
 join at the west channel (input logic and west pins), in the 396 um channel
 between the two middle pairs (eq_fir), and in the east band. eq_est lies in

@@ -7,6 +7,10 @@ set core_south [expr {[$core yMin] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 set gap 40.0
 
+# The SRAMs of a back-to-back pair keep 2 um apart, since their N-wells at the
+# shared edge are on different supplies and need 1.8 um between them (NW.b1).
+set pair_gap 2.0
+
 # The SRAM of one wrapper instance, by master and path
 proc find_sram {path master} {
   set found {}
@@ -82,8 +86,10 @@ place_sram $md0 $md_x [expr {$core_north - $md_height}] R0
 set south_top [expr {$core_south + max($bb_height, $scratch_height, $md_height, $dec_height)}]
 set north_bottom [expr {$core_north - max($bb_height, $pinv_height, $md_height, $dec_height)}]
 set middle_y [expr {($south_top + $north_bottom) / 2.0}]
+set upper_y [expr {$middle_y + $pair_gap / 2.0}]
+set lower_y [expr {$middle_y - $pair_gap / 2.0}]
 set filt_x [expr {$core_east - 0.42 * ($core_east - $core_west) - $filt_width}]
-place_sram $bb2 [expr {$core_west + 150.0}] [expr {$middle_y - $bb_height}] R0
-place_sram $bb1 [expr {$core_west + 150.0}] $middle_y MX
-place_sram $filt1 $filt_x [expr {$middle_y - $filt_height}] R0
-place_sram $filt0 $filt_x $middle_y MX
+place_sram $bb2 [expr {$core_west + 150.0}] [expr {$lower_y - $bb_height}] R0
+place_sram $bb1 [expr {$core_west + 150.0}] $upper_y MX
+place_sram $filt1 $filt_x [expr {$lower_y - $filt_height}] R0
+place_sram $filt0 $filt_x $upper_y MX

@@ -203,8 +203,9 @@ foreach {upper lower} $pairs {
   }
   lassign [dict get $boxes $upper] upper_x0 upper_y0
   lassign [dict get $boxes $lower] lower_x0 lower_y0 lower_x1 lower_y1
-  if {abs($upper_y0 - $lower_y1) > 0.01 || abs($upper_x0 - $lower_x0) > 0.01} {
-    fail "$upper and $lower are not back to back"
+  set pair_gap [expr {$upper_y0 - $lower_y1}]
+  if {$pair_gap < 1.8 || $pair_gap > 4.0 || abs($upper_x0 - $lower_x0) > 0.01} {
+    fail [format "%s and %s are not back to back 1.8 to 4 um apart (%.2f um)" $upper $lower $pair_gap]
   } else {
     pass "$upper and $lower back to back"
   }
