@@ -101,9 +101,11 @@ ci:
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the whole sign-off, then the
 # project's own checks. Every step runs even when sign-off reports open items.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) finish
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/gorse_eq; echo "signoff exit $$?" > build/signoff/exit.txt
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/gorse_eq; echo "signoff exit $$?" > build/signoff/exit.txt
 	$(MAKE) scan-shift reset-x check-layout clock-report
 	grep -q "signoff exit 0" build/signoff/exit.txt
 
