@@ -28,7 +28,8 @@ function:
 # RTL folder, so that a copy under build/ with one reset removed can be shown to fail.
 RESET_X_RTL ?= rtl
 
-.PHONY: reset-x picture scan-shift scan-shift-broken check-layout check-layout-broken clock-report clock-report-broken
+
+.PHONY: pinv-reset pinv-reset-broken reset-x picture scan-shift scan-shift-broken check-layout check-layout-broken clock-report clock-report-broken
 
 reset-x:
 	RTL_DIR=$(RESET_X_RTL) scripts/check_reset_x.sh
@@ -40,6 +41,23 @@ scan-shift:
 # The same on copies with a chain one flop short and two flops swapped
 scan-shift-broken:
 	tests/cases/scan_broken.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt $(WORK_HOME)/scan_broken
+
+# U_PINV PORT AGAINST ASYNCHRONOUS RESETS
+# Static timing traced through the flops' clear arcs: no reset may reach the
+# macro's inputs between clock edges. Seen failing on a copy whose read enable
+# register takes the core reset.
+PINV_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+pinv-reset:
+	env PINV_CHECK_NETLIST=$(PINV_NETLIST) sta -no_splash -exit scripts/check_pinv_reset.tcl > $(WORK_HOME)/pinv_reset.txt \
+	  || (grep -v "^Warning" $(WORK_HOME)/pinv_reset.txt; false)
+	grep -v "^Warning" $(WORK_HOME)/pinv_reset.txt
+
+pinv-reset-broken:
+	mkdir -p $(BROKEN)
+	env SOURCE_DATABASE=$(FLOW_RESULTS)/1_synth.odb BROKEN_NETLIST=$(BROKEN)/pinv_async.v \
+	  openroad -exit -no_splash -no_init -threads 4 tests/cases/pinv_reset_async.tcl
+	! env PINV_CHECK_NETLIST=$(BROKEN)/pinv_async.v sta -no_splash -exit scripts/check_pinv_reset.tcl > $(BROKEN)/pinv_async.log
+	grep -q "^FAIL rst_n reaches" $(BROKEN)/pinv_async.log
 
 # LAYOUT FIGURES THAT SIGN-OFF DOES NOT MEASURE
 OPENROAD = openroad -exit -no_splash -no_init -threads 4
@@ -95,7 +113,7 @@ picture:
 ci:
 	$(MAKE) model-check reset-x
 	$(MAKE) -j2 function place
-	$(MAKE) check-floorplan check-floorplan-rotated check-floorplan-chains early
+	$(MAKE) check-floorplan check-floorplan-rotated check-floorplan-chains pinv-reset pinv-reset-broken early
 	$(MAKE) check-layout check-layout-broken LAYOUT_DATABASE=$(FLOW_RESULTS)/3_place.odb
 
 # SIGN-OFF
@@ -106,7 +124,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) finish
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/gorse_eq; echo "signoff exit $$?" > build/signoff/exit.txt
-	$(MAKE) scan-shift reset-x check-layout clock-report
+	$(MAKE) scan-shift reset-x pinv-reset check-layout clock-report
 	grep -q "signoff exit 0" build/signoff/exit.txt
 
 clean:

@@ -4,6 +4,7 @@
     "rtl/eq_clock_gate.sv",
     "rtl/eq_sync.sv",
     "rtl/eq_reset_sync.sv",
+    "rtl/eq_reset_seq.sv",
     "rtl/eq_sram_2p256x32.sv",
     "rtl/eq_sram_1p512x32.sv",
     "rtl/eq_sram_1p64x64.sv",

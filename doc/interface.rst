@@ -270,13 +270,19 @@ Pseudo-inverse memory
 A write to address 0x400 + 64 t + i stores word i of training sequence t in
 ``u_pinv``. Word i holds coefficient 2i in bits [15:0] and coefficient 2i+1
 in bits [31:16], as the plan lays them out. Each write is passed to the core,
-which grants it only while all of these hold:
+which holds its address and data, waits four cycles and then grants it only
+while all of these hold:
 
-- the core is out of reset,
+- the core is out of reset and ``rst_n`` has not been seen low,
+- the ring reset has not reached the core since the request arrived,
 - the core's own copy of CTRL.enable is clear,
 - no admitted burst is inside its estimator slot (cycles 0 to 299).
 
-A granted write is made in the core and sets FLAGS.written. A write that is
+A granted write is made in the core in the cycle after the grant and sets
+FLAGS.written. A write that has been granted is always finished, whatever
+reset follows. The four-cycle wait covers a request toggle that arrives
+ahead of the ring reset which cleared it, so a ring reset never writes
+``u_pinv``. A write that is
 not granted is dropped and sets FLAGS.refused. While a write is pending the
 core admits no burst. The grant is decided in the core, so a write that
 follows a write of CTRL.enable = 0 in the next frame still sees the old
@@ -287,10 +293,22 @@ when the core enters reset, is refused.
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through a
-two-stage synchronizer in their own domain. With ``test_mode`` high the
-synchronizers are bypassed. Each reset also reaches the far end of every
-crossing through a synchronizer in the other domain.
+``ring_rst_n`` asserts asynchronously in the ring domain and is released
+through a two-stage synchronizer there. ``rst_n`` is sampled by ``clk``
+through a two-stage synchronizer. Two cycles after it is seen low, every
+access to ``u_pinv`` stops, and two cycles later the core enters reset. The
+core leaves reset four ``clk`` edges after ``rst_n`` rises. ``rst_n`` must be
+held low for at least 8 ``clk`` cycles with ``clk`` running. This order keeps
+``u_pinv`` intact through a core reset, because its pins change only on
+``clk`` edges and no access is under way when the core's registers clear.
+
+Each reset also reaches the far end of every crossing through a two-stage
+synchronizer in the other domain. In the ring domain the core reset asserts
+asynchronously. In the core the ring reset is sampled like ``rst_n``. Two
+``clk`` edges after ``ring_rst_n`` is seen low a pending pinv write is
+cancelled, and two edges later the core ends of the crossings are reset.
+They are released four edges after ``ring_rst_n`` rises. With ``test_mode``
+high every synchronizer is bypassed and both resets act at once.
 
 ================ ============================================================
 Reset            Effect
@@ -302,10 +320,14 @@ rst_n            Every burst in flight is dropped and every buffer freed.
                  contents. STATUS counters restart from 0. A pending pinv
                  write is refused.
 ring_rst_n       CTRL and FLAGS return to their reset values and a frame in
-                 progress is dropped (it leaves the node as received). The
-                 core finishes every admitted burst with the configuration
-                 sampled at its admission, and takes the reset value of CTRL
-                 for later bursts. ``u_pinv`` keeps its contents.
+                 progress is dropped (it leaves the node as received). Four
+                 core cycles after ``ring_rst_n`` falls, the core's copy of
+                 CTRL is at its reset value, so CTRL.enable is clear and no
+                 burst is admitted. A burst being loaded waits at its last
+                 sample with ``in_ready`` low until CTRL.enable is written
+                 1 again. Every burst admitted before the reset finishes
+                 with the configuration sampled at its admission.
+                 ``u_pinv`` keeps its contents.
 ================ ============================================================
 
 Once both domains are out of reset, the ring sends CTRL to the core and the
@@ -314,8 +336,8 @@ written before the reset. The core's copy of CTRL is therefore equal to the
 ring's within 20 core cycles and 8 ring cycles of the later reset release.
 
 No port accepts a transfer while the logic behind it is in reset. In the
-first cycle after ``rst_n`` is released (through its synchronizer, two
-``clk`` edges) ``in_ready`` may be high for a descriptor, and the first ring
+first cycle after the core leaves reset (four ``clk`` edges after ``rst_n``
+rises) ``in_ready`` may be high for a descriptor, and the first ring
 frame may start in the first ``ring_clk`` cycle after ``ring_rst_n`` has
 passed its synchronizer.
 

@@ -9,6 +9,7 @@ module eq_est (
     output logic [1:0]         bb_rd_buffer,
     output logic [7:0]         bb_rd_addr,
     input  logic [31:0]        bb_rd_data,
+    input  logic               pinv_close,      // core reset coming, no further reads
     output logic               pinv_rd_en,
     output logic [8:0]         pinv_rd_addr,
     input  logic [31:0]        pinv_rd_data,
@@ -193,8 +194,6 @@ module eq_est (
             coefficient_index <= 7'd0;
             bb_rd_en <= 1'b0;
             bb_rd_addr <= 8'd0;
-            pinv_rd_en <= 1'b0;
-            pinv_rd_addr <= 9'd0;
         end else begin
             if (est_start || cycle_count == 9'(ESTIMATE_READ - 1) || cycle_count == 9'(RESIDUAL_READ - 1)
                 || read_index == 5'(EQUATIONS - 1)) begin
@@ -209,9 +208,14 @@ module eq_est (
             end
             bb_rd_en <= derotate_read || estimate_read || (residual_window && !est_mod);
             bb_rd_addr <= FIRST_SAMPLE + 8'(read_index);
-            pinv_rd_en <= estimate_read && !coefficient_index[0];
-            pinv_rd_addr <= {tsc, coefficient_index[6:1]};
         end
+    end
+
+    // U_PINV PORT
+    // No asynchronous reset here: the port is closed on an edge before the core resets
+    always_ff @(posedge clk) begin
+        pinv_rd_en <= estimate_read && !coefficient_index[0] && !pinv_close;
+        pinv_rd_addr <= {tsc, coefficient_index[6:1]};
     end
 
     // address of the word now in bb_rd_data

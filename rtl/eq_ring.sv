@@ -13,6 +13,8 @@ module eq_ring (
     input  logic        clk,
     input  logic        clk_hold,               // gated, loads the held words
     input  logic        core_cross_rst_n,       // core ends of the crossings, also held by a ring reset
+    input  logic        core_reset_warn,        // the core resets in two cycles
+    input  logic        ring_reset_warn,        // the core ends of the crossings reset in two cycles
     output logic        hold_enable,
     output logic [2:0]  ctrl_soft_shift,
     output logic        admit_ok,               // enable copy set and no pinv write pending
@@ -71,7 +73,11 @@ module eq_ring (
     logic        request_synced;
     logic        request_seen;
     logic        request_event;
+    logic [2:0]  request_wait;                  // cycles until the pending request is decided
     logic        request_pending;
+    logic        request_decide;
+    logic        request_cancel;                // a reset was seen while the request waited
+    logic        reset_warn;
     logic        grant;
     logic        answer_toggle;
     logic        answer_granted;
@@ -263,14 +269,20 @@ module eq_ring (
     assign request_event = request_synced ^ request_seen;
     assign status_send = status_timer == 6'd0;
 
-    // A request is decided in the cycle after it arrives, and admission waits for the decision
-    assign grant = ~ctrl_enable & ~estimator_slot;
+    // A request waits four cycles before it is decided. A request toggle that a ring reset
+    // cleared can arrive a cycle ahead of the reset itself, and the wait lets the reset
+    // cancel it. Admission waits for the decision.
+    assign reset_warn = core_reset_warn | ring_reset_warn;
+    assign request_pending = request_wait != 3'd0;
+    assign request_decide = request_wait == 3'd1;
+    assign grant = ~ctrl_enable & ~estimator_slot & ~request_cancel & ~reset_warn;
 
     always_ff @(posedge clk or negedge core_cross_rst_n) begin
         if (!core_cross_rst_n) begin
             ctrl_seen <= 1'b0;
             request_seen <= 1'b0;
-            request_pending <= 1'b0;
+            request_wait <= 3'd0;
+            request_cancel <= 1'b0;
             answer_toggle <= 1'b0;
             answer_granted <= 1'b0;
             status_timer <= 6'd0;
@@ -278,8 +290,16 @@ module eq_ring (
         end else begin
             ctrl_seen <= ctrl_synced;
             request_seen <= request_synced;
-            request_pending <= request_event;
-            if (request_pending) begin
+            if (request_event) begin
+                request_wait <= 3'd4;
+                request_cancel <= 1'b0;
+            end else if (request_pending) begin
+                request_wait <= request_wait - 3'd1;
+                if (reset_warn) begin
+                    request_cancel <= 1'b1;
+                end
+            end
+            if (request_decide) begin
                 answer_toggle <= ~answer_toggle;
                 answer_granted <= grant;
             end
@@ -290,10 +310,9 @@ module eq_ring (
         end
     end
 
-    // The write enable has no asynchronous reset, so a reset that asserts just after the
-    // SRAM edge cannot cut a granted write short inside the macro's hold window
+    // The write enable has no asynchronous reset, so a granted write is always finished
     always_ff @(posedge clk) begin
-        pinv_wr_en <= request_pending & grant;
+        pinv_wr_en <= request_decide & grant;
     end
 
     // HELD WORDS IN THE CORE

@@ -36,16 +36,21 @@ module gorse_eq #(
 
     // RESETS
     logic core_rst_n;
+    logic core_reset_warn;                      // rst_n seen, the core resets two cycles later
     logic ring_node_rst_n;
     logic ring_reset_core_n;                    // ring reset in the core domain
+    logic ring_reset_warn;                      // ring reset seen in the core domain
     logic core_reset_ring_n;                    // core reset in the ring domain
     logic core_cross_rst_n;
     logic ring_cross_rst_n;
 
-    eq_reset_sync u_core_reset_sync (
+    // The core reset asserts on clk edges, two cycles after u_pinv accesses stop, so the
+    // macro's pins never change between edges and no access is cut by the reset
+    eq_reset_seq u_core_reset_seq (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
+        .warn      (core_reset_warn),
         .rst_n_out (core_rst_n)
     );
 
@@ -56,10 +61,13 @@ module gorse_eq #(
         .rst_n_out (ring_node_rst_n)
     );
 
-    eq_reset_sync u_ring_reset_core_sync (
+    // Sampled in the core too, so that a pending pinv write is cancelled before the core
+    // ends of the crossings clear
+    eq_reset_seq u_ring_reset_core_seq (
         .clk       (clk),
         .rst_n_in  (ring_rst_n),
         .test_mode (test_mode),
+        .warn      (ring_reset_warn),
         .rst_n_out (ring_reset_core_n)
     );
 
@@ -107,7 +115,7 @@ module gorse_eq #(
 
     eq_clock_gate u_est_gate (
         .clk         (clk),
-        .enable      (est_enable | ~core_rst_n),
+        .enable      (est_enable | ~core_rst_n | core_reset_warn),
         .test_enable (scan_en),
         .gclk        (clk_est)
     );
@@ -286,6 +294,8 @@ module gorse_eq #(
         .clk              (clk),
         .clk_hold         (clk_ring),
         .core_cross_rst_n (core_cross_rst_n),
+        .core_reset_warn  (core_reset_warn),
+        .ring_reset_warn  (ring_reset_warn),
         .hold_enable      (hold_enable),
         .ctrl_soft_shift  (ctrl_soft_shift),
         .admit_ok         (ring_admit_ok),
@@ -324,6 +334,7 @@ module gorse_eq #(
         .bb_rd_buffer (),
         .bb_rd_addr   (est_bb_rd_addr),
         .bb_rd_data   (est_bb_rd_data),
+        .pinv_close   (core_reset_warn),
         .pinv_rd_en   (est_pinv_rd_en),
         .pinv_rd_addr (est_pinv_rd_addr),
         .pinv_rd_data (pinv_rdata),
