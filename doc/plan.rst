@@ -273,6 +273,15 @@ by a toggle synchronizer), status back into the ring the same way, the
 pseudo-inverse write request and its grant, and each reset into both
 domains. Each is bounded by a maximum delay of one destination period.
 
+Both resets are sampled by ``clk`` in the core, so every core register
+clears on a clock edge. The core reset follows its synchronizer by two more
+cycles, in which ``u_pinv`` is closed. An asynchronous reset at the register
+that drives the macro's address or enable would change the pin inside the
+macro's hold window (0.85 to 1.06 ns at the slow corner) and can disturb the
+stored words, which a core reset must keep. ``make pinv-reset`` holds the
+netlist to this rule. In the ring domain both resets assert asynchronously,
+since the ring node has no memory.
+
 Every flop is scanned. Chains 0 to 6 hold ``clk`` flops and chain 7 the
 ``ring_clk`` flops, so no chain changes clock, and no chain ends on a
 synchronizer's first stage. Clock gates are sg13g2_slgcp_1 with the test

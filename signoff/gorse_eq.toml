@@ -56,7 +56,7 @@ reason = "test_mode bypasses every reset synchronizer, so the tester drives the 
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in both domains"
+reason = "in the core both resets are sampled by a two-stage synchronizer; in the ring domain each asserts asynchronously and is released through a two-stage synchronizer"
 
 # RING AND CORE
 [[crossing]]
