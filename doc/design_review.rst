@@ -86,3 +86,38 @@ S7    low      The SRAMs' VDDARRAY! pins need    VDDARRAY! joins VDD in the grid
 S8    low      The plan's size figures came from Unit table taken from run r04,   runs/r04_outline.rst
                different syntheses.              which names its commit.
 ===== ======== ================================= ================================ =================================
+
+Third round
+-----------
+
+A further reading of the plan and the requirements, without runs, raised
+the reset and framing cases below. Each was checked on the design as it
+stood, and the test named in the last column was added for it.
+
+===== ======== ================================= ================================ =================================
+ID    Severity Failing case                      Fix                              Covered by
+===== ======== ================================= ================================ =================================
+T1    high     rst_n falls while eq_est reads    Resets are sampled by clk in the make pinv-reset (fails on the
+               u_pinv. Its read enable and       core. u_pinv reads stop two      earlier netlist and on
+               address registers cleared at      cycles before the core resets,   tests/cases/pinv_reset_async.tcl),
+               once, inside the macro's hold     and the registers at its pins    bench runs reset_core_odd and
+               window, and can disturb stored    have no asynchronous reset.      reset_core_even (u_pinv kept)
+               words that a core reset keeps.
+T2    high     A ring reset clears the pinv      A request waits four cycles and  make pinv-reset (ring_rst_n),
+               request toggle. Its fall and the  is cancelled by either reset; a  bench run reset_ring; the race
+               reset cross into clk through      granted write always finishes.   itself needs metastability, which
+               separate synchronizers, and a                                      RTL simulation does not show
+               toggle that arrives first would
+               write a zero word into u_pinv.
+T3    medium   After a core reset alone, or a    Already specified and built: a   bench runs reset_core_odd and
+               restarted front end, the next     sample word outside a burst is   malformed
+               word is not a descriptor.         dropped and a descriptor inside
+                                                 a burst restarts it, each with
+                                                 stat_error.
+T4    medium   A long ring reset in mid-traffic  The core's copy of CTRL takes    bench run reset_ring
+               left open whether bursts are      its reset value four cycles
+               admitted with old settings or     after the reset. Enable is then
+               defaults, and what happens to     clear and admission waits.
+               the stream.                       Admitted bursts keep their
+                                                 settings.
+===== ======== ================================= ================================ =================================
