@@ -11,6 +11,11 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/gorse_eq_flow.sdc
 # The flow unsets SDC_FILE before the clock tree stage, which reads it again
 export GORSE_FLOW_SDC = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
+# Register arrays stay registers under their own names. Inferred as memories,
+# the front end merged their words into one wide word (ring_i[0][100] for
+# ring_i[4][16]), and the proof against the RTL found 1,700 registers without
+# a partner.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 
 # SRAM MACROS
 # The platform's own lib and lef folders lack several of these, so every view
