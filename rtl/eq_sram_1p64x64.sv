@@ -35,9 +35,18 @@ module eq_sram_1p64x64 (
     );
 
     // READ DATA REGISTER
-    // The macro holds its output between reads, so the flop needs no enable
+    // Loaded only in the cycle after a read, so that synthesis gives the
+    // register a clock gate and it joins the gated branches of the clock tree
+    logic read_done;
+
     always_ff @(posedge clk) begin
-        rdata <= macro_rdata;
+        read_done <= en & ~we;
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_done) begin
+            rdata <= macro_rdata;
+        end
     end
 
 endmodule

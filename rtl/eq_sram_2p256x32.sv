@@ -50,9 +50,18 @@ module eq_sram_2p256x32 (
     );
 
     // READ DATA REGISTER
-    // The macro holds its output between reads, so the flop needs no enable
+    // Loaded only in the cycle after a read, so that synthesis gives the
+    // register a clock gate and it joins the gated branches of the clock tree
+    logic read_done;
+
     always_ff @(posedge clk) begin
-        rd_data <= macro_rd_data;
+        read_done <= rd_en;
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_done) begin
+            rd_data <= macro_rd_data;
+        end
     end
 
 endmodule
