@@ -22,6 +22,11 @@ module gorse_eq_tb;
   localparam logic [31:0] FLAG_REFUSED = 32'h1;
   localparam logic [31:0] FLAG_WRITTEN = 32'h2;
   localparam real STATUS_PERIOD_CYCLES = 64.0;
+  localparam int RESET_ENTRY_EDGES = 4;        // from the edge that first samples rst_n low
+  localparam int RESET_EXIT_EDGES = 4;         // from the edge that first samples rst_n high
+  localparam int RESET_MIN_CYCLES = 8;
+  localparam int RING_RESET_CORE_EDGES = 4;     // core copy of CTRL at its reset value
+  localparam int ESTIMATOR_SLOT = 300;
 
   // BENCH SIZES
   localparam int MAX_WORDS = 8192;
@@ -31,6 +36,7 @@ module gorse_eq_tb;
   localparam int MAX_RECORDS = 512;
   localparam int MAX_FRAMES = 4096;
   localparam int MAX_REPORTED = 25;
+  localparam int FIRST_ACCESS_SLACK = 2;       // edges allowed past the earliest access after a core reset
 
   // DUT PORTS
   logic        clk = 1'b0;
@@ -105,12 +111,22 @@ module gorse_eq_tb;
   // CLOCK STATE
   longint core_edge = 0;
   longint ring_edge = 0;
-  int     core_release_count = 0;
   int     ring_release_count = 0;
   bit     checks_armed = 1'b0;
   bit     ring_checks_armed = 1'b0;
   event   core_tick;
   event   ring_tick;
+
+  // CORE RESET AT THE PORTS
+  bit     rst_sampled_high = 1'b1;
+  longint rst_low_edge = -1;                   // first edge that sampled rst_n low
+  longint rst_high_edge = -1;                  // first edge that sampled rst_n high again
+  bit     core_reset_taken = 1'b0;
+  longint core_reset_edge = -1;
+  int     track_count_at_reset = -1;
+  longint first_accept_edge = -1;
+  longint admission_blocked_from = -1;         // ring reset: no admission from this edge until enable is written
+  bit     admission_block_reported = 1'b0;
 
   // CASE DATA
   logic [35:0] in_mem [MAX_WORDS];
@@ -411,9 +427,12 @@ module gorse_eq_tb;
   // Runs just before each rising edge of clk, so every value read here is what that edge samples.
   function automatic void core_sample();
     longint e;
-    bit in_reset;
+    int phase;
     e = core_edge + 1;
-    in_reset = (rst_n !== 1'b1) || (core_release_count < 2);
+    follow_core_reset(e);
+    phase = core_phase(e);
+    if (phase == 1) phase = ({in_ready, out_valid, stat_busy, stat_error} === 4'b0) ? 2 : 0;
+    if (phase == 2 && !core_reset_taken) core_reset_entered(e);
     if (!checks_armed) return;
 
     if ($isunknown({in_ready, out_valid, stat_busy, stat_error}))
@@ -421,11 +440,11 @@ module gorse_eq_tb;
     if (out_valid === 1'b1 && $isunknown({out_sop, out_last, out_mod, out_tag}))
       fail("unknown value on out_sop, out_last, out_mod or out_tag with out_valid high");
 
-    if (in_reset) begin
-      if (in_ready !== 1'b0) fail("in_ready high while the core is in reset");
-      if (out_valid !== 1'b0) fail("out_valid high while the core is in reset");
-      if (stat_busy !== 1'b0) fail("stat_busy high while the core is in reset");
-      if (stat_error !== 1'b0) fail("stat_error high while the core is in reset");
+    if (phase == 2) begin
+      if (in_ready !== 1'b0) fail(reset_message("in_ready high", e));
+      if (out_valid !== 1'b0) fail(reset_message("out_valid high", e));
+      if (stat_busy !== 1'b0) fail(reset_message("stat_busy high", e));
+      if (stat_error !== 1'b0) fail(reset_message("stat_error high", e));
       stall_previous = 1'b0;
       return;
     end
@@ -436,6 +455,58 @@ module gorse_eq_tb;
     check_output(e);
     check_stat_error(e);
     check_busy(e);
+  endfunction
+
+  // CORE RESET TIMING
+  function automatic void follow_core_reset(input longint e);
+    if (rst_n !== 1'b1 && rst_sampled_high) begin
+      rst_low_edge = e;
+      core_reset_taken = 1'b0;
+    end
+    if (rst_n === 1'b1 && !rst_sampled_high) rst_high_edge = e;
+    rst_sampled_high = (rst_n === 1'b1);
+  endfunction
+
+  // 0: the core runs, 2: the core is in reset. On edge 1 after the entry count either is allowed, because the
+  // fourth edge after rst_n is seen low may be read as the edge that sampled it low plus three or plus four.
+  function automatic int core_phase(input longint e);
+    if (rst_low_edge < 0) return 0;
+    if (rst_high_edge > rst_low_edge) return (e < rst_high_edge + RESET_EXIT_EDGES) ? 2 : 0;
+    if (e - rst_low_edge < RESET_ENTRY_EDGES) return 0;
+    if (e - rst_low_edge == RESET_ENTRY_EDGES) return 1;
+    return 2;
+  endfunction
+
+  function automatic string reset_message(input string what, input longint e);
+    if (rst_high_edge > rst_low_edge)
+      return $sformatf("%s while the core is in reset (rst_n sampled low from edge %0d, high from edge %0d)", what, rst_low_edge, rst_high_edge);
+    return $sformatf("%s while the core is in reset (rst_n sampled low from edge %0d, %0d edges before)", what, rst_low_edge, e - rst_low_edge);
+  endfunction
+
+  // Every burst in flight is dropped at the edge where the core is seen in reset, not when rst_n falls
+  function automatic void core_reset_entered(input longint e);
+    core_reset_taken = 1'b1;
+    core_reset_edge = e;
+    if (checks_armed) note($sformatf("core seen in reset at edge %0d, rst_n first sampled low at edge %0d", e, rst_low_edge));
+    for (int k = out_burst; k < adm_count; k++) adm_dropped[k] = 1'b1;
+    for (int r = record_oldest; r < record_count; r++) close_record(r, e);
+    bursts_at_reset = bursts_completed;
+    beats_at_reset = beats_checked;
+    out_burst = adm_count;
+    out_beat = 0;
+    out_prev_last = -1;
+    out_late_reported = 1'b0;
+    stall_previous = 1'b0;
+    track_count_at_reset = track_count;
+    track_count = -1;
+    track_record = -1;
+    malformed_edges.delete();
+    adm_reset_base = adm_count;
+    bursts_since_reset = 0;
+    malformed_since_reset = 0;
+    bursts_change_time = $realtime;
+    malformed_change_time = $realtime;
+    enable_change_time = $realtime;
   endfunction
 
   function automatic void check_stability();
@@ -475,6 +546,11 @@ module gorse_eq_tb;
           fail("in_ready high for the last sample while CTRL.enable is clear");
           track_rule_reported = 3;
         end
+        if (admission_blocked_from >= 0 && e >= admission_blocked_from && !admission_block_reported) begin
+          fail($sformatf("in_ready high for the last sample at edge %0d after a ring reset (first core edge after ring_rst_n fell: %0d) before CTRL.enable was written 1 again",
+                         e, admission_blocked_from - RING_RESET_CORE_EDGES));
+          admission_block_reported = 1'b1;
+        end
       end
     end else if (in_ready === 1'b1 && buffers_held(e) >= BUFFERS) begin
       fail("in_ready high for a descriptor while all four burst buffers are held");
@@ -499,6 +575,7 @@ module gorse_eq_tb;
     expect_index = source_expect.pop_front();
     void'(source_last.pop_front());
     last_accept_edge = e;
+    if (first_accept_edge < 0) first_accept_edge = e;
     if (word[32]) begin
       if (track_count >= 0) begin
         malformed_event(e);
@@ -720,6 +797,7 @@ module gorse_eq_tb;
     data = frame_bits[id][31:0];
     if (!frame_bits[id][43]) return;
     if (address == ADDR_CTRL) begin
+      if (data[0]) admission_blocked_from = -1;
       if (data[0] != ctrl_model[0]) enable_change_time = $realtime;
       if (!data[0] && ctrl_model[0]) enable_clear_time = $realtime;
       ctrl_model = data;
@@ -770,8 +848,6 @@ module gorse_eq_tb;
       core_sample();
       clk = 1'b1;
       core_edge = core_edge + 1;
-      if (rst_n !== 1'b1) core_release_count = 0;
-      else if (core_release_count < 1000) core_release_count = core_release_count + 1;
       if (core_edge > watchdog_edges) begin
         fail($sformatf("watchdog: run not finished after %0d core cycles", watchdog_edges));
         finish_run();
@@ -919,49 +995,69 @@ module gorse_eq_tb;
   endfunction
 
   // RESETS
-  task automatic assert_core_reset();
+  // rst_n falls at the given fraction of a clk period after an edge. With flush set the front end is reset
+  // too and drops its word at once; without it the front end carries on and is not told.
+  task automatic assert_core_reset(input real fraction, input bit flush);
     @(core_tick);
+    wait_until((real'(core_edge) + fraction) * period_ns);
     rst_n = 1'b0;
-    for (int k = out_burst; k < adm_count; k++) adm_dropped[k] = 1'b1;
-    for (int r = record_oldest; r < record_count; r++) close_record(r, core_edge);
-    bursts_at_reset = bursts_completed;
-    beats_at_reset = beats_checked;
-    out_burst = adm_count;
-    out_beat = 0;
-    out_prev_last = -1;
-    out_late_reported = 1'b0;
-    stall_previous = 1'b0;
-    track_count = -1;
-    track_record = -1;
-    malformed_edges.delete();
-    adm_reset_base = adm_count;
-    bursts_since_reset = 0;
-    malformed_since_reset = 0;
-    bursts_change_time = $realtime;
-    malformed_change_time = $realtime;
-    enable_change_time = $realtime;
-    hold_last = 1'b0;
-    release_last_edge = -1;
-    flush_source();
+    core_reset_taken = 1'b0;
+    if (flush) begin
+      hold_last = 1'b0;
+      release_last_edge = -1;
+      flush_source();
+      in_valid = 1'b0;
+    end
   endtask
 
-  // Releases rst_n and returns the edge number e0 after which it went high
-  task automatic release_core_reset(output longint released_after);
+  // The front end of the reset runs starts again only once the core is in reset, since the core runs on for
+  // a few edges after rst_n falls and would take its first words.
+  task automatic wait_core_in_reset();
+    while (!core_reset_taken) @(core_tick);
+  endtask
+
+  // Releases rst_n between edges and returns the first edge that samples it high
+  task automatic release_core_reset(input real fraction, output longint high_edge);
     @(core_tick);
+    wait_until((real'(core_edge) + fraction) * period_ns);
+    if (core_edge + 1 - rst_low_edge < RESET_MIN_CYCLES)
+      fail($sformatf("bench error: rst_n held low for %0d clk cycles, the interface asks for %0d", core_edge + 1 - rst_low_edge, RESET_MIN_CYCLES));
     rst_n = 1'b1;
-    released_after = core_edge;
+    high_edge = core_edge + 1;
+    first_accept_edge = -1;
     epoch_time = $realtime;
     enable_change_time = $realtime;
   endtask
 
-  task automatic assert_ring_reset();
-    @(ring_tick);
+  // The first word offered across a core reset release is taken in the first cycle after the core leaves
+  // reset or a little later, and never before.
+  task automatic check_first_access(input longint high_edge, input string what);
+    longint earliest;
+    earliest = high_edge + RESET_EXIT_EDGES;
+    while (first_accept_edge < 0 && core_edge < earliest + FIRST_ACCESS_SLACK) @(core_tick);
+    if (first_accept_edge < 0)
+      fail($sformatf("%s: no word accepted by edge %0d, rst_n first sampled high at edge %0d", what, earliest + FIRST_ACCESS_SLACK, high_edge));
+    else if (first_accept_edge < earliest)
+      fail($sformatf("%s: word accepted at edge %0d, before the core left reset (rst_n first sampled high at edge %0d)", what, first_accept_edge, high_edge));
+    else
+      note($sformatf("%s: first word accepted at edge %0d, %0d edges after rst_n was first sampled high", what, first_accept_edge, first_accept_edge - high_edge));
+  endtask
+
+  // Ring reset bookkeeping at the moment ring_rst_n falls
+  function automatic void ring_reset_now();
     ring_rst_n = 1'b0;
     ctrl_writes_since_ring_reset = 0;
     pinv_writes_since_ring_reset = 0;
     if (ctrl_model[0]) enable_clear_time = $realtime;
     if (ctrl_model[0]) enable_change_time = $realtime;
     ctrl_model = CTRL_DEFAULT;
+    admission_blocked_from = core_edge + 1 + RING_RESET_CORE_EDGES;
+    admission_block_reported = 1'b0;
+  endfunction
+
+  task automatic assert_ring_reset();
+    @(ring_tick);
+    ring_reset_now();
   endtask
 
   // Releases ring_rst_n; returns once a frame posted now starts in the first ring cycle after the synchronizer
@@ -972,19 +1068,36 @@ module gorse_eq_tb;
     @(ring_tick);
   endtask
 
+  // Ring reset a given number of core cycles after the edge that received a write frame's last bit
+  task automatic ring_reset_after_frame(input int id, input real delay_cycles);
+    longint limit;
+    limit = ring_edge + 4 * FRAME_BITS + 4 * ring_queue.size() * (FRAME_BITS + 4) + 100;
+    while (frame_end_time[id] == 0.0) begin
+      @(ring_tick);
+      if (ring_edge > limit) begin
+        fail($sformatf("ring frame %0d never completed", id));
+        finish_run();
+      end
+    end
+    wait_until(frame_end_time[id] + delay_cycles * period_ns);
+    ring_reset_now();
+    ring_wait(3);
+    release_ring_reset();
+  endtask
+
   task automatic start_up();
     #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     checks_armed = 1'b0;
-    core_wait(3);
+    core_wait(RESET_ENTRY_EDGES + 2);
     checks_armed = 1'b1;
     ring_checks_armed = 1'b1;
     ring_wait(4);
     release_ring_reset();
     begin
       longint released;
-      release_core_reset(released);
+      release_core_reset(0.4, released);
     end
   endtask
 
@@ -1101,7 +1214,7 @@ module gorse_eq_tb;
     end
   endtask
 
-  task automatic run_stream_set(input string set, input bit random_ready);
+  task automatic run_stream_set(input string set, input bit random_ready, input bit last_set = 1'b1);
     bit [7:0] used;
     load_cases(set);
     used = 0;
@@ -1115,7 +1228,47 @@ module gorse_eq_tb;
     load_tscs(used);
     set_enable();
     wait_drained(longint'(n_bursts) * 4000 + 10000);
-    final_checks(n_bursts, n_beats);
+    if (last_set) final_checks(n_bursts, n_beats);
+  endtask
+
+  // The malformed set, then a core reset in mid-burst that the front end is not told about
+  task automatic run_malformed();
+    longint released;
+    longint descriptor_edge;
+    int strays;
+    run_stream_set("malformed", 1'b0, 1'b0);
+
+    source_gaps = 1'b0;
+    source_spread = 1'b0;
+    push_burst(0);
+    push_burst(1);
+    while (track_count < 80) begin
+      @(core_tick);
+      if (source_word.size() == 0) begin
+        fail("bench timing: burst passed sample 80 unseen");
+        finish_run();
+      end
+    end
+    assert_core_reset(0.57, 1'b0);
+    core_wait(RESET_MIN_CYCLES + 4);
+    release_core_reset(0.38, released);
+    check_first_access(released, "front end carrying on after a core reset");
+    strays = BURST_SAMPLES - track_count_at_reset;
+    while (descriptor_edges[descriptor_edges.size() - 1] < released) begin
+      @(core_tick);
+      if (core_edge > released + 1000) begin
+        fail("descriptor after the dropped samples not accepted within 1000 cycles of the core reset");
+        finish_run();
+      end
+    end
+    descriptor_edge = descriptor_edges[descriptor_edges.size() - 1];
+    note($sformatf("%0d samples of the burst arrived after the core reset, next descriptor at edge %0d", strays, descriptor_edge));
+    if (malformed_since_reset != strays)
+      fail($sformatf("%0d malformed events counted after the core reset, the front end sent %0d samples without a descriptor", malformed_since_reset, strays));
+    if (descriptor_edge - first_accept_edge != strays)
+      fail($sformatf("%0d samples without a descriptor took %0d cycles after the core reset, in_ready must stay high for them", strays, descriptor_edge - first_accept_edge));
+    wait_drained(20000);
+    final_checks(n_bursts + 1, n_beats + beats_of(1, 1));
   endtask
 
   task automatic run_backpressure();
@@ -1184,8 +1337,10 @@ module gorse_eq_tb;
       wait_admissions(2, 20000);
       core_wait(150);
     end
-    assert_core_reset();
-    for (int i = first_part; i < first_part + second_part; i++) push_burst(i % n_bursts);
+    assert_core_reset(odd ? 0.61 : 0.83, 1'b1);
+    wait_core_in_reset();
+    if (odd) for (int i = first_part; i < first_part + second_part; i++) push_burst(i % n_bursts);
+    else push_burst(1);
 
     // u_pinv write frame while rst_n is low
     corrupt_tsc = int'(burst_tsc[first_part % n_bursts]);
@@ -1193,17 +1348,10 @@ module gorse_eq_tb;
     id = post_write(ADDR_PINV + 11'(64 * corrupt_tsc + 3), word);
     ring_wait_frame(id);
     core_wait(30);
-    release_core_reset(released);
+    release_core_reset(odd ? 0.44 : 0.71, released);
+    check_first_access(released, "after the core reset");
+    if (!odd) sweep_estimator_resets(first_part, second_part);
 
-    // access in the first cycle after the reset
-    while (first_descriptor_after(released) < 0 && core_edge < released + 20) @(core_tick);
-    begin
-      longint accepted;
-      accepted = first_descriptor_after(released);
-      if (accepted < 0) fail("no descriptor accepted within 20 cycles after rst_n was released");
-      else if (accepted < released + 3) fail($sformatf("descriptor accepted %0d edges after rst_n release, before the synchronizer let go", accepted - released));
-      else note($sformatf("first descriptor after rst_n release accepted at edge %0d after release", accepted - released));
-    end
     check_flags(FLAG_REFUSED, "after a u_pinv write during core reset");
     clear_flags();
     check_status("after the core reset");
@@ -1211,26 +1359,74 @@ module gorse_eq_tb;
     final_checks(bursts_at_reset + second_part, beats_at_reset + beats_of(first_part, second_part));
   endtask
 
-  function automatic longint first_descriptor_after(input longint e);
-    foreach (descriptor_edges[i]) if (descriptor_edges[i] > e) return descriptor_edges[i];
-    return -1;
-  endfunction
+  // Core resets while a burst is in its estimator slot, at offsets across the slot. u_pinv is not loaded
+  // again, so the bursts after the last reset show whether it kept its contents.
+  task automatic sweep_estimator_resets(input int first_part, input int second_part);
+    int offsets [8];
+    longint released;
+    offsets = '{1, 3, 9, 24, 45, 80, 160, 288};
+    for (int k = 0; k < 8; k++) begin
+      int target;
+      longint admitted_edge;
+      target = adm_count + 1;
+      wait_admissions(target, 3000);
+      admitted_edge = adm_edge[target - 1];
+      while (core_edge < admitted_edge + offsets[k] - 1) @(core_tick);
+      assert_core_reset(0.3 + 0.08 * real'(k), 1'b1);
+      wait_core_in_reset();
+      if (k < 7) push_burst(1 + k % 2);
+      else for (int i = first_part; i < first_part + second_part; i++) push_burst(i % n_bursts);
+      core_wait(RESET_MIN_CYCLES + k % 4);
+      if (core_reset_edge <= admitted_edge || core_reset_edge - admitted_edge >= ESTIMATOR_SLOT)
+        fail($sformatf("bench timing: core reset at cycle %0d of the burst, outside its estimator slot", core_reset_edge - admitted_edge));
+      else
+        note($sformatf("core reset at cycle %0d of burst %0d, inside its estimator slot", core_reset_edge - admitted_edge, target - 1));
+      release_core_reset(0.9 - 0.07 * real'(k), released);
+      check_first_access(released, $sformatf("after estimator slot reset %0d", k));
+    end
+  endtask
 
   task automatic run_reset_ring();
     bit [7:0] used;
     int count;
     int id;
     int admitted;
+    longint held_from;
     load_cases("workload");
-    count = 6;
+    count = 8;
     used = 0;
     tsc_set(0, count, used);
     start_up();
-    for (int i = 0; i < count; i++) push_burst(i % n_bursts);
     load_tscs(used);
-    ring_write(ADDR_PINV + 11'(64 * burst_tsc[0]), pinv_mem[64 * burst_tsc[0]][31:0]);
+
+    // Ring resets a few core cycles after u_pinv writes, enable clear. Each write stores the value the word
+    // already holds, so a granted and a refused write both leave it right and anything else shows in the bursts.
+    for (int k = 0; k < 12; k++) begin
+      int tsc;
+      int w;
+      tsc = int'(burst_tsc[1 + k % 2]);
+      w = 10 + 4 * k;
+      id = post_write(ADDR_PINV + 11'(64 * tsc + w), pinv_mem[64 * tsc + w][31:0]);
+      ring_reset_after_frame(id, 1.37 + real'(k));
+    end
+
+    // odd number of u_pinv writes, then a ring reset with enable clear, which must not write u_pinv
+    ring_write(ADDR_PINV + 11'(64 * burst_tsc[2] + 57), pinv_mem[64 * burst_tsc[2] + 57][31:0]);
+    ring_write(ADDR_PINV + 11'(64 * burst_tsc[1] + 58), pinv_mem[64 * burst_tsc[1] + 58][31:0]);
+    ring_write(ADDR_PINV + 11'(64 * burst_tsc[1] + 59), pinv_mem[64 * burst_tsc[1] + 59][31:0]);
+    check_flags(FLAG_WRITTEN, "after three u_pinv writes");
+    if (pinv_writes_since_ring_reset % 2 != 1 || ctrl_model[0]) fail("u_pinv write parity or CTRL.enable not as planned");
+    assert_ring_reset();
+    ring_wait(3);
+    release_ring_reset();
+    core_wait(100);
+    check_flags(32'h0, "after a ring reset that followed three u_pinv writes");
+    ring_read_check(ADDR_CTRL, CTRL_DEFAULT, "CTRL after that ring reset");
+
+    for (int i = 0; i < count; i++) push_burst(i % n_bursts);
+    ring_write(ADDR_PINV + 11'(64 * burst_tsc[1] + 62), pinv_mem[64 * burst_tsc[1] + 62][31:0]);
     set_enable();
-    note($sformatf("%0d CTRL writes and %0d u_pinv writes before the first ring reset", ctrl_writes_since_ring_reset, pinv_writes_since_ring_reset));
+    note($sformatf("%0d CTRL writes and %0d u_pinv writes before the first ring reset in traffic", ctrl_writes_since_ring_reset, pinv_writes_since_ring_reset));
     if (ctrl_writes_since_ring_reset % 2 != 1 || pinv_writes_since_ring_reset % 2 != 1) fail("register write parity not as planned");
 
     // first ring reset in the middle of a CTRL write frame, which must have no effect
@@ -1254,15 +1450,25 @@ module gorse_eq_tb;
     note($sformatf("%0d CTRL writes and %0d u_pinv writes since the first ring reset", ctrl_writes_since_ring_reset, pinv_writes_since_ring_reset));
     if (ctrl_writes_since_ring_reset % 2 != 0 || pinv_writes_since_ring_reset % 2 != 0) fail("register write parity not as planned");
 
-    // second ring reset between frames, first frame in the first cycle after it
+    // Second ring reset, held for 10,000 core cycles in steady traffic. The waiting burst's admission edge
+    // is the fourth core edge after ring_rst_n falls, where the core's copy of enable must already be clear.
     wait_admissions(admitted + 2, 20000);
-    core_wait(400);
-    assert_ring_reset();
-    ring_wait(4);
+    while (core_edge < adm_edge[adm_count - 1] + FRONT_INTERVAL - RING_RESET_CORE_EDGES - 1) @(core_tick);
+    if (track_count != BURST_SAMPLES - 1) fail($sformatf("bench timing: no burst waits at its last sample when the long ring reset starts (%0d)", track_count));
+    admitted = adm_count;
+    wait_until((real'(core_edge) + 0.55) * period_ns);
+    ring_reset_now();
+    held_from = core_edge;
+    note($sformatf("long ring reset: first core edge after ring_rst_n fell is %0d, the waiting burst could be admitted at %0d",
+                   core_edge + 1, adm_edge[adm_count - 1] + FRONT_INTERVAL));
+    while (core_edge < held_from + 10000) @(core_tick);
+    if (adm_count != admitted) fail($sformatf("%0d bursts admitted during a ring reset", adm_count - admitted));
+    if (track_count != BURST_SAMPLES - 1 || !in_valid || in_ready !== 1'b0)
+      fail($sformatf("loading burst not waiting at its last sample at the end of the ring reset (sample %0d, in_valid %b, in_ready %b)", track_count, in_valid, in_ready));
+    if (out_burst != adm_count) fail($sformatf("only %0d of the %0d bursts admitted before the ring reset have finished by its end", out_burst, adm_count));
     release_ring_reset();
     ring_read_check(ADDR_CTRL, CTRL_DEFAULT, "CTRL in the first frame after ring reset");
     check_flags(32'h0, "after the second ring reset");
-    admitted = adm_count;
     core_wait(2000);
     if (adm_count != admitted) fail("burst admitted after the second ring reset before CTRL.enable was written again");
     check_status("after the second ring reset");
@@ -1464,7 +1670,7 @@ module gorse_eq_tb;
       end
       "malformed": begin
         watchdog_edges = 80000;
-        run_stream_set("malformed", 1'b0);
+        run_malformed();
       end
       "interference": begin
         watchdog_edges = 80000;
