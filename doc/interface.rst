@@ -295,19 +295,23 @@ Resets
 
 ``ring_rst_n`` asserts asynchronously in the ring domain and is released
 through a two-stage synchronizer there. ``rst_n`` is sampled by ``clk``
-through a two-stage synchronizer. Two cycles after it is seen low, every
-access to ``u_pinv`` stops, and two cycles later the core enters reset. The
-core leaves reset four ``clk`` edges after ``rst_n`` rises. ``rst_n`` must be
-held low for at least 8 ``clk`` cycles with ``clk`` running. This order keeps
+through a two-stage synchronizer. Counting the first ``clk`` edge that
+samples ``rst_n`` low as edge 1, the last access to ``u_pinv`` can be made at
+edge 3, and the core registers are reset just after edge 4. A transfer at
+edge 4 or earlier is taken as in normal operation and then dropped with the
+burst. Counting the first edge that samples ``rst_n`` high as edge 1, the
+core leaves reset just after edge 4 and can accept its first word at edge 6.
+``rst_n`` must be held low for at least 8 ``clk`` cycles with ``clk`` running.
+This order keeps
 ``u_pinv`` intact through a core reset, because its pins change only on
 ``clk`` edges and no access is under way when the core's registers clear.
 
 Each reset also reaches the far end of every crossing through a two-stage
 synchronizer in the other domain. In the ring domain the core reset asserts
-asynchronously. In the core the ring reset is sampled like ``rst_n``. Two
-``clk`` edges after ``ring_rst_n`` is seen low a pending pinv write is
-cancelled, and two edges later the core ends of the crossings are reset.
-They are released four edges after ``ring_rst_n`` rises. With ``test_mode``
+asynchronously. In the core the ring reset is sampled like ``rst_n``: a
+pending pinv write is cancelled from edge 3, and the core ends of the
+crossings are reset just after edge 4 and released just after edge 4 of the
+release. With ``test_mode``
 high every synchronizer is bypassed and both resets act at once.
 
 ================ ============================================================
@@ -320,10 +324,10 @@ rst_n            Every burst in flight is dropped and every buffer freed.
                  contents. STATUS counters restart from 0. A pending pinv
                  write is refused.
 ring_rst_n       CTRL and FLAGS return to their reset values and a frame in
-                 progress is dropped (it leaves the node as received). Four
-                 core cycles after ``ring_rst_n`` falls, the core's copy of
-                 CTRL is at its reset value, so CTRL.enable is clear and no
-                 burst is admitted. A burst being loaded waits at its last
+                 progress is dropped (it leaves the node as received). From
+                 the fourth ``clk`` edge after ``ring_rst_n`` falls, the
+                 core's copy of CTRL is at its reset value, so CTRL.enable
+                 is clear and no burst is admitted. A burst being loaded waits at its last
                  sample with ``in_ready`` low until CTRL.enable is written
                  1 again. Every burst admitted before the reset finishes
                  with the configuration sampled at its admission.
@@ -336,8 +340,7 @@ written before the reset. The core's copy of CTRL is therefore equal to the
 ring's within 20 core cycles and 8 ring cycles of the later reset release.
 
 No port accepts a transfer while the logic behind it is in reset. In the
-first cycle after the core leaves reset (four ``clk`` edges after ``rst_n``
-rises) ``in_ready`` may be high for a descriptor, and the first ring
+first cycle after the core leaves reset ``in_ready`` rises for a descriptor, and the first ring
 frame may start in the first ``ring_clk`` cycle after ``ring_rst_n`` has
 passed its synchronizer.
 
