@@ -1,9 +1,10 @@
-// Signed multiplier in two or three pipeline stages, split into slices of the second operand.
+// Signed multiplier in two or three pipeline stages, built from products of operand slices.
 module eq_multiplier #(
     parameter int A_WIDTH = 18,
     parameter int B_WIDTH = 18,
+    parameter int A_PARTS = 1,                  // slices of a, 1 or 2
     parameter int PARTS = 2,                    // slices of b, 2 to 5
-    parameter int STAGES = 2                    // 3 adds a stage between partial sums and the final add
+    parameter int STAGES = 2                    // 3 sums the products of each slice of a in a stage of its own
 ) (
     input  logic                              clk,
     input  logic                              enable,
@@ -13,51 +14,64 @@ module eq_multiplier #(
 );
 
     localparam int WIDTH = A_WIDTH + B_WIDTH;
+    localparam int A_SLICE = (A_WIDTH + A_PARTS - 1) / A_PARTS;
     localparam int SLICE = (B_WIDTH + PARTS - 1) / PARTS;
-    localparam int PAIRS = (PARTS + 1) / 2;
+    localparam int ROW_WIDTH = A_SLICE + 1 + B_WIDTH;
 
-    logic signed [WIDTH-1:0] partial [PARTS];   // a times one slice, placed at its weight
+    logic signed [WIDTH-1:0] partial [A_PARTS][PARTS];  // slices of a and b, placed at the weight of b's slice
 
     // STAGE 1: PARTIAL PRODUCTS
-    // Lower slices are unsigned and the top slice carries the sign of b
-    for (genvar p = 0; p < PARTS; p++) begin : g_part
-        localparam int LOW = p * SLICE;
-        localparam int HIGH = (p == PARTS - 1) ? B_WIDTH - 1 : (p + 1) * SLICE - 1;
+    // Lower slices are unsigned and the top slice of each operand carries its sign
+    for (genvar k = 0; k < A_PARTS; k++) begin : g_a_part
+        localparam int A_LOW = k * A_SLICE;
+        localparam int A_HIGH = (k == A_PARTS - 1) ? A_WIDTH - 1 : (k + 1) * A_SLICE - 1;
+        localparam int A_SIZE = (k == A_PARTS - 1) ? A_HIGH - A_LOW + 1 : A_HIGH - A_LOW + 2;
 
-        logic signed [HIGH-LOW+1:0] slice;
+        logic signed [A_SIZE-1:0] a_slice;
 
-        if (p == PARTS - 1) begin : g_signed
-            assign slice = $signed({b[HIGH], b[HIGH:LOW]});
+        if (k == A_PARTS - 1) begin : g_signed
+            assign a_slice = $signed(a[A_HIGH:A_LOW]);
         end else begin : g_unsigned
-            assign slice = $signed({1'b0, b[HIGH:LOW]});
+            assign a_slice = $signed({1'b0, a[A_HIGH:A_LOW]});
         end
 
-        always_ff @(posedge clk) begin
-            if (enable) begin
-                partial[p] <= WIDTH'(a * slice) <<< LOW;
+        for (genvar p = 0; p < PARTS; p++) begin : g_part
+            localparam int LOW = p * SLICE;
+            localparam int HIGH = (p == PARTS - 1) ? B_WIDTH - 1 : (p + 1) * SLICE - 1;
+
+            logic signed [HIGH-LOW+1:0] slice;
+
+            if (p == PARTS - 1) begin : g_signed
+                assign slice = $signed({b[HIGH], b[HIGH:LOW]});
+            end else begin : g_unsigned
+                assign slice = $signed({1'b0, b[HIGH:LOW]});
+            end
+
+            always_ff @(posedge clk) begin
+                if (enable) begin
+                    partial[k][p] <= WIDTH'(a_slice * slice) <<< LOW;
+                end
             end
         end
     end
 
     // STAGE 2 AND 3: SUMS
+    // With three stages, a slice of a times the whole of b is summed at its own width, so that the
+    // carry chain of stage 2 ends below the product's sign extension
     if (STAGES == 3) begin : g_three
-        logic signed [WIDTH-1:0] pair_sum [PAIRS];
+        logic signed [ROW_WIDTH-1:0] row [A_PARTS];
 
-        for (genvar q = 0; q < PAIRS; q++) begin : g_pair
+        for (genvar k = 0; k < A_PARTS; k++) begin : g_row
             always_ff @(posedge clk) begin
                 if (enable) begin
-                    if (2 * q + 1 < PARTS) begin
-                        pair_sum[q] <= partial[2*q] + partial[2*q+1];
-                    end else begin
-                        pair_sum[q] <= partial[2*q];
-                    end
+                    row[k] <= sum_row(partial[k]);
                 end
             end
         end
 
         always_ff @(posedge clk) begin
             if (enable) begin
-                product <= sum_pairs(pair_sum);
+                product <= sum_rows(row);
             end
         end
     end else begin : g_two
@@ -68,20 +82,31 @@ module eq_multiplier #(
         end
     end
 
-    function automatic logic signed [WIDTH-1:0] sum_parts(input logic signed [WIDTH-1:0] terms [PARTS]);
-        logic signed [WIDTH-1:0] total;
+    function automatic logic signed [ROW_WIDTH-1:0] sum_row(input logic signed [WIDTH-1:0] terms [PARTS]);
+        logic signed [ROW_WIDTH-1:0] total;
         total = '0;
         for (int i = 0; i < PARTS; i++) begin
-            total = total + terms[i];
+            total = total + ROW_WIDTH'(terms[i]);
         end
         return total;
     endfunction
 
-    function automatic logic signed [WIDTH-1:0] sum_pairs(input logic signed [WIDTH-1:0] terms [PAIRS]);
+    function automatic logic signed [WIDTH-1:0] sum_rows(input logic signed [ROW_WIDTH-1:0] terms [A_PARTS]);
         logic signed [WIDTH-1:0] total;
         total = '0;
-        for (int i = 0; i < PAIRS; i++) begin
-            total = total + terms[i];
+        for (int k = 0; k < A_PARTS; k++) begin
+            total = total + (WIDTH'(terms[k]) <<< (k * A_SLICE));
+        end
+        return total;
+    endfunction
+
+    function automatic logic signed [WIDTH-1:0] sum_parts(input logic signed [WIDTH-1:0] terms [A_PARTS][PARTS]);
+        logic signed [WIDTH-1:0] total;
+        total = '0;
+        for (int k = 0; k < A_PARTS; k++) begin
+            for (int i = 0; i < PARTS; i++) begin
+                total = total + (terms[k][i] <<< (k * A_SLICE));
+            end
         end
         return total;
     endfunction

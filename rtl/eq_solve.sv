@@ -270,7 +270,9 @@ module eq_solve (
     logic [4:0] count_i;
     logic [3:0] count_j;
     logic [4:0] term;
+    logic       last_term;      // term equals count_j, in the LDL phases
     logic [2:0] count_p;
+    logic [2:0] last_p;         // last channel index of the matrix entry
     logic [1:0] count_t;
     logic       count_c;
 
@@ -306,7 +308,9 @@ module eq_solve (
     logic [4:0] next_i;
     logic [3:0] next_j;
     logic [4:0] next_term;
+    logic       next_last_term;
     logic [2:0] next_p;
+    logic [2:0] next_last_p;
     logic [1:0] next_t;
     logic       next_c;
 
@@ -390,7 +394,9 @@ module eq_solve (
         next_i = count_i;
         next_j = count_j;
         next_term = term;
+        next_last_term = last_term;
         next_p = count_p;
+        next_last_p = last_p;
         next_t = count_t;
         next_c = count_c;
 
@@ -538,6 +544,7 @@ module eq_solve (
                 op_write = W_SINGLE;
                 op_destination = (count_j == 4'd3) ? WHITEN_RHS + 6'(count_i) : REAL_BASE + triangle(count_i[3:0]) + 6'(count_j);
                 next_term = term + 5'd1;
+                next_last_term = 1'b1;
                 if (op_last) begin
                     next_term = '0;
                     if (count_j < 4'(count_i)) begin
@@ -562,7 +569,7 @@ module eq_solve (
                 op_valid = 1'b1;
                 row = (phase == PH_PIVOT) ? count_j : count_i[3:0];
                 op_first = (term == 5'd0);
-                op_last = (term == 5'(count_j));
+                op_last = last_term;
                 if (term != 5'd0) begin
                     op_read = 1'b1;
                     op_address = triangle(row) + 6'(k);
@@ -586,9 +593,14 @@ module eq_solve (
                     op_write = W_SINGLE;
                     op_destination = triangle(row) + 6'(count_j);
                 end
+                // The end of the term loop is decoded one operation ahead, so that the term counter does
+                // not wait for a compare with the widely loaded column counter. The phases that lead into
+                // PH_PIVOT set the flag for the zero term they leave.
                 next_term = term + 5'd1;
+                next_last_term = (term + 5'd1 == 5'(count_j));
                 if (op_last) begin
                     next_term = '0;
+                    next_last_term = (count_j == 4'd0);
                     if (phase == PH_PIVOT && count_j != size - 4'd1) begin
                         next_phase = PH_ROW;
                         next_i = 5'(count_j) + 5'd1;
@@ -603,7 +615,7 @@ module eq_solve (
             PH_FWD: begin
                 op_valid = 1'b1;
                 op_first = (term == 5'd0);
-                op_last = (term == 5'(count_j));
+                op_last = last_term;
                 if (term != 5'd0) begin
                     op_read = 1'b1;
                     op_address = triangle(k) + 6'(k);
@@ -617,8 +629,10 @@ module eq_solve (
                 op_write = W_SINGLE;
                 op_destination = triangle(count_j) + 6'(count_j);
                 next_term = term + 5'd1;
+                next_last_term = (term + 5'd1 == 5'(count_j));
                 if (op_last) begin
                     next_term = '0;
+                    next_last_term = (count_j == 4'd0);
                     next_phase = PH_FACT;
                     next_i = 5'(count_j) + 5'd1;
                     next_t = '0;
@@ -644,6 +658,7 @@ module eq_solve (
                 op_write = W_PAIR;
                 op_destination = op_address;
                 next_t = {1'b0, ~count_t[0]};
+                next_last_term = 1'b0;
                 if (count_t[0]) begin
                     next_i = count_i + 5'd1;
                     if (count_i == 5'(size)) begin
@@ -849,6 +864,7 @@ module eq_solve (
                     next_c = 1'b0;
                     next_t = '0;
                     next_p = matrix_first_p(5'd0, 4'd0, direction);
+                    next_last_p = matrix_last_p(5'd0, 4'd0, direction, channel_last);
                     next_phase = PH_MAT;
                 end
             end
@@ -856,11 +872,16 @@ module eq_solve (
             // prefilter normal equations: real lower triangle, then imaginary entries for 8PSK
             PH_MAT: begin
                 op_valid = 1'b1;
+                // term is not used here and starts the LDL phases at zero, so it is cleared throughout
+                next_term = '0;
+                next_last_term = 1'b1;
                 op_read = 1'b1;
                 op_address = channel_base + 6'(count_p);
                 lag = (count_i[2:0] > count_j[2:0]) ? count_i[2:0] - count_j[2:0] : count_j[2:0] - count_i[2:0];
                 op_first = (count_p == matrix_first_p(count_i, count_j, direction)) && (count_t == 2'd0);
-                chain_end = (count_p == matrix_last_p(count_i, count_j, direction, channel_last));
+                // The entry's last p is set up with the entry, to keep its subtractions off the paths from
+                // the counters to the sequencer registers
+                chain_end = (count_p == last_p);
                 op_last = chain_end && (count_t[0] || !modulation);
                 op_drain = op_first && (count_i == 5'd0) && (count_j == 4'd0) && !count_c;
                 op_b_index = count_p + lag;
@@ -892,26 +913,31 @@ module eq_solve (
                     next_row = count_i[3:0];
                     next_column = count_j;
                     next_chain = 1'b0;
+                    // The range of p for either next entry is made beside the choice of entry, not after it
                     if (modulation && !count_c && count_i[3:0] != count_j) begin
                         next_chain = 1'b1;
+                        next_p = matrix_first_p(count_i, count_j, direction);
                     end else begin
                         if ((modulation && count_j == 4'd3) || (!modulation && count_j == count_i[3:0])) begin
                             next_row = count_i[3:0] + 4'd1;
                             next_column = '0;
+                            next_p = matrix_first_p(count_i + 5'd1, 4'd0, direction);
+                            next_last_p = matrix_last_p(count_i + 5'd1, 4'd0, direction, channel_last);
                         end else begin
                             next_column = count_j + 4'd1;
+                            next_p = matrix_first_p(count_i, count_j + 4'd1, direction);
+                            next_last_p = matrix_last_p(count_i, count_j + 4'd1, direction, channel_last);
                         end
                         next_chain = modulation && (next_column > next_row);
                     end
                     next_i = 5'(next_row);
                     next_j = next_column;
                     next_c = next_chain;
-                    next_p = matrix_first_p(5'(next_row), next_column, direction);
-                    if (next_row == 4'd4) begin
+                    // entry (3, 3) is the last one for either modulation
+                    if (count_i[3:0] == 4'd3 && count_j == 4'd3) begin
                         next_i = '0;
                         next_j = '0;
                         next_c = 1'b0;
-                        next_term = '0;
                         next_phase = PH_PIVOT;
                         next_whitening = 1'b0;
                         next_size = modulation ? 4'd8 : 4'd4;
@@ -1011,6 +1037,7 @@ module eq_solve (
                                 next_direction = 1'b1;
                                 next_i = '0;
                                 next_p = matrix_first_p(5'd0, 4'd0, 1'b1);
+                                next_last_p = matrix_last_p(5'd0, 4'd0, 1'b1, channel_last);
                                 next_phase = modulation ? PH_CHNORM : PH_MAT;
                             end
                         end
@@ -1101,7 +1128,9 @@ module eq_solve (
             count_i <= '0;
             count_j <= '0;
             term <= '0;
+            last_term <= 1'b1;
             count_p <= '0;
+            last_p <= '0;
             count_t <= '0;
             count_c <= 1'b0;
             held_valid <= 1'b0;
@@ -1114,7 +1143,9 @@ module eq_solve (
             count_i <= '0;
             count_j <= '0;
             term <= '0;
+            last_term <= 1'b1;
             count_p <= '0;
+            last_p <= '0;
             count_t <= '0;
             count_c <= 1'b0;
             held_valid <= 1'b0;
@@ -1126,11 +1157,19 @@ module eq_solve (
             count_i <= next_i;
             count_j <= next_j;
             term <= next_term;
+            last_term <= next_last_term;
             count_p <= next_p;
+            last_p <= next_last_p;
             count_t <= next_t;
             count_c <= next_c;
             held_valid <= op_valid;
         end
+    end
+
+    // the decodes made one operation ahead match the counters
+    always_ff @(posedge clk) begin
+        assert (!rst_n || !(phase == PH_PIVOT || phase == PH_ROW || phase == PH_FWD) || last_term == (term == 5'(count_j)));
+        assert (!rst_n || phase != PH_MAT || last_p == matrix_last_p(count_i, count_j, direction, channel_last));
     end
 
     always_ff @(posedge clk) begin
@@ -1381,6 +1420,7 @@ module eq_solve (
     eq_multiplier #(
         .A_WIDTH (26),
         .B_WIDTH (20),
+        .A_PARTS (2),
         .PARTS   (5),
         .STAGES  (3)
     ) u_multiplier (
