@@ -53,9 +53,7 @@ if {[llength $taps] == 0} {
   error "no buffer of the clk root tree found for the SRAM clock taps"
 }
 
-set ::sram_taps {}
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
-set sram_insts [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0}]]
 
 # The tap buffer and the wire to it are estimated as a fixed delay and a
 # delay per micrometre, which each round sets again from the taps measured.
@@ -74,7 +72,117 @@ proc ::best_tap {taps target wire_delay pin_x pin_y} {
   }
   return $best
 }
+# LATE CLOCK GATES
+# The tree builder feeds every unit gate from the root, but a gate whose
+# registers are spread over the die (the scheduler's, which sit by the units
+# they start) had its leaves 0.9 ns after the mean in run r10, beyond the
+# 0.5 ns allowed at port registers (stat_busy). Such a gate takes its clock
+# through a buffer of its own from an earlier point of the root tree. Only
+# gates fed from the root move, so that no register leaves its unit's gate.
+proc ::gate_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+        lappend pending [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+      } elseif {[string match sg13g2_slgcp_* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[[$inst getMaster] getType] ne "BLOCK"} {
+        lappend leaves [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $leaves
+}
+
+set root_nets [lsort -unique [lmap tap $taps {[lindex $tap 0] getName}]]
+set late_gates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || [lsearch -exact -sorted $root_nets [$clock_net getName]] < 0} {
+    continue
+  }
+  set leaves [::gate_leaves [[$inst findITerm GCLK] getNet]]
+  if {![llength $leaves]} {
+    continue
+  }
+  set late [expr {[::mean_arrival $leaves] - $leaf_arrival}]
+  if {$late > 0.45} {
+    lappend late_gates [list $inst $late $leaves]
+  }
+}
+puts "Clock gates on the root with leaves over 0.45 ns late: [llength $late_gates]"
+
 set ::tap_buffer_delay $tap_buffer_delay
+foreach entry $late_gates {
+  lassign $entry inst late leaves
+  set input [$inst findITerm CLK]
+  set gate_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  lassign [$input getAvgXY] found pin_x pin_y
+  set buffer_name "gate_clock_tap_[string map {/ _ . _} [$inst getName]]"
+  set buffer [odb::dbInst_create $block $tap_master $buffer_name]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set gate_net [odb::dbNet_create $block "${buffer_name}_clk"]
+  $gate_net setSigType CLOCK
+  [$buffer findITerm X] connect $gate_net
+  $input disconnect
+  $input connect $gate_net
+
+  # Up to four rounds, each aimed from the lateness measured in the last one;
+  # the tap that brought the leaves nearest the mean is kept
+  set target [expr {$gate_arrival - $late}]
+  set best_net {}
+  set best_error 1e30
+  for {set round 1} {$round <= 4} {incr round} {
+    set tap [::best_tap $taps $target 0.0006 $pin_x $pin_y]
+    set buffer_input [$buffer findITerm A]
+    if {[$buffer_input getNet] eq [lindex $tap 0]} {
+      break
+    }
+    if {[$buffer_input getNet] ne "NULL"} {
+      $buffer_input disconnect
+    }
+    $buffer_input connect [lindex $tap 0]
+    detailed_placement
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set late_now [expr {[::mean_arrival $leaves] - $leaf_arrival}]
+    puts [format "Clock gate %s round %d: clock pin %.3f ns from %s, leaves %.3f ns late" \
+      [$inst getName] $round $arrival [[lindex $tap 0] getName] $late_now]
+    if {abs($late_now) < $best_error} {
+      set best_error [expr {abs($late_now)}]
+      set best_net [lindex $tap 0]
+    }
+    if {abs($late_now) <= 0.1} {
+      break
+    }
+    set target [expr {$arrival - $late_now}]
+  }
+  set buffer_input [$buffer findITerm A]
+  if {[$buffer_input getNet] ne $best_net} {
+    $buffer_input disconnect
+    $buffer_input connect $best_net
+  }
+  puts [format "Clock gate %s: leaves %.3f ns late before, %.3f ns after" [$inst getName] $late $best_error]
+}
+
+set ::sram_taps {}
+set sram_insts [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0}]]
+
 set wire_delay 0.0006
 
 foreach name $sram_insts {
