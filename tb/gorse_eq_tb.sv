@@ -32,11 +32,12 @@ module gorse_eq_tb;
   localparam int MAX_WORDS = 8192;
   localparam int MAX_BEATS = 8192;
   localparam int MAX_SET_BURSTS = 256;
-  localparam int MAX_ADMITTED = 256;
-  localparam int MAX_RECORDS = 512;
+  localparam int MAX_ADMITTED = 512;
+  localparam int MAX_RECORDS = 1024;
   localparam int MAX_FRAMES = 4096;
   localparam int MAX_REPORTED = 25;
   localparam int FIRST_ACCESS_SLACK = 2;       // edges allowed past the earliest access after a core reset
+  localparam int LONG_BURSTS = 260;            // ring run, to take STATUS.bursts past 255
 
   // DUT PORTS
   logic        clk = 1'b0;
@@ -1612,6 +1613,22 @@ module gorse_eq_tb;
     wait_drained(10000);
     final_checks(3, 3 * beats_of(0, 1));
     ring_read_check(ADDR_STATUS, {6'h0, 1'b1, 1'b0, 8'd1, 16'd3}, "STATUS after three bursts");
+
+    // STATUS.bursts past 255, one 8PSK burst in four
+    for (int i = 3; i < LONG_BURSTS; i++) push_burst((i % 4 == 3) ? 2 : 0);
+    while (bursts_completed < 257) begin
+      @(core_tick);
+      if (core_edge > watchdog_edges - 20000) begin
+        fail($sformatf("only %0d bursts completed in the long train", bursts_completed));
+        finish_run();
+      end
+    end
+    core_wait(200);
+    check_status("after 257 bursts");
+    ring_read_check(ADDR_STATUS, {6'h0, 1'b1, 1'b1, 8'd1, 16'd257}, "STATUS bursts after 257 bursts");
+    wait_drained(longint'(LONG_BURSTS) * 2000);
+    final_checks(LONG_BURSTS, ((LONG_BURSTS + 1) / 4) * beats_of(2, 1) + (LONG_BURSTS - (LONG_BURSTS + 1) / 4) * beats_of(0, 1));
+    ring_read_check(ADDR_STATUS, {6'h0, 1'b1, 1'b0, 8'd1, 16'(LONG_BURSTS)}, "STATUS after the long train");
   endtask
 
   // MAIN
@@ -1677,7 +1694,7 @@ module gorse_eq_tb;
         run_stream_set("interference", 1'b0);
       end
       "ring": begin
-        watchdog_edges = 80000;
+        watchdog_edges = 80000 + longint'(LONG_BURSTS) * FRONT_INTERVAL;
         run_ring();
       end
       default: fail({"unknown test ", test_name});
