@@ -29,7 +29,7 @@ function:
 RESET_X_RTL ?= rtl
 
 
-.PHONY: pinv-reset pinv-reset-broken reset-x picture scan-shift scan-shift-broken check-layout check-layout-broken clock-report clock-report-broken
+.PHONY: pinv-reset pinv-reset-broken check-wells check-wells-broken reset-x picture scan-shift scan-shift-broken check-layout check-layout-broken clock-report clock-report-broken
 
 reset-x:
 	RTL_DIR=$(RESET_X_RTL) scripts/check_reset_x.sh
@@ -58,6 +58,20 @@ pinv-reset-broken:
 	  openroad -exit -no_splash -no_init -threads 4 tests/cases/pinv_reset_async.tcl
 	! env PINV_CHECK_NETLIST=$(BROKEN)/pinv_async.v sta -no_splash -exit scripts/check_pinv_reset.tcl > $(BROKEN)/pinv_async.log
 	grep -q "^FAIL rst_n reaches" $(BROKEN)/pinv_async.log
+
+# N-WELLS AROUND THE SRAMS
+# The kit's N-well rules on clips of the routed GDS around each SRAM, with the
+# macros' own layout, where sign-off's view of the macros reports NW.b1.
+# Seen failing on a copy with two isolated N-well boxes 1 um apart.
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+check-wells:
+	$(PYTHON_KLAYOUT) scripts/check_sram_wells.py $(FLOW_RESULTS)/6_final.gds $(WORK_HOME)/wells
+
+check-wells-broken:
+	mkdir -p $(BROKEN)
+	$(PYTHON_KLAYOUT) tests/cases/wells_isolated.py $(FLOW_RESULTS)/6_final.gds $(BROKEN)/wells.gds
+	! $(PYTHON_KLAYOUT) scripts/check_sram_wells.py $(BROKEN)/wells.gds $(BROKEN)/wells > $(BROKEN)/wells.log
+	grep -q "^FAIL .*NW.b1" $(BROKEN)/wells.log
 
 # LAYOUT FIGURES THAT SIGN-OFF DOES NOT MEASURE
 OPENROAD = openroad -exit -no_splash -no_init -threads 4
@@ -124,7 +138,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) finish
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/gorse_eq; echo "signoff exit $$?" > build/signoff/exit.txt
-	$(MAKE) scan-shift reset-x pinv-reset check-layout clock-report
+	$(MAKE) scan-shift reset-x pinv-reset check-wells check-layout clock-report
 	grep -q "signoff exit 0" build/signoff/exit.txt
 
 clean:
