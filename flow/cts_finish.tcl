@@ -72,13 +72,16 @@ proc ::best_tap {taps target wire_delay pin_x pin_y} {
   }
   return $best
 }
-# LATE CLOCK GATES
-# The tree builder feeds every unit gate from the root, but a gate whose
-# registers are spread over the die (the scheduler's, which sit by the units
-# they start) had its leaves 0.9 ns after the mean in run r10, beyond the
-# 0.5 ns allowed at port registers (stat_busy). Such a gate takes its clock
-# through a buffer of its own from an earlier point of the root tree. Only
-# gates fed from the root move, so that no register leaves its unit's gate.
+# LATE BRANCHES
+# The tree builder balances the gated branches against each other but lets
+# some root-fed groups come late: the scheduler's gate, whose registers sit
+# by the units they start, was 0.9 ns after the mean in run r10, and the
+# ungated intake registers (in_ready, the burst-buffer write enables) 0.4 to
+# 1.0 ns in r11, beyond the 0.5 ns allowed at port registers. A root-fed gate,
+# or the ungated registers of one root net, whose leaves come over 0.45 ns
+# late take their clock through a buffer of their own from an earlier point
+# of the root tree. Gates behind another gate never move, so that no
+# register leaves its unit's gate.
 proc ::gate_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -105,46 +108,71 @@ proc ::gate_leaves {net} {
   return $leaves
 }
 
+proc ::iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
 set root_nets [lsort -unique [lmap tap $taps {[lindex $tap 0] getName}]]
-set late_gates {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-    continue
+set late_groups {}
+foreach net_name $root_nets {
+  set net [$block findNet $net_name]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set leaves [::gate_leaves [[$inst findITerm GCLK] getNet]]
+      if {[llength $leaves]} {
+        set late [expr {[::mean_arrival $leaves] - $leaf_arrival}]
+        if {$late > 0.45} {
+          lappend late_groups [list "gate [$inst getName]" [list $iterm] $leaves $late]
+        }
+      }
+    } elseif {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master] && [[$inst getMaster] getType] ne "BLOCK"} {
+      lappend registers $iterm
+    }
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq "NULL" || [lsearch -exact -sorted $root_nets [$clock_net getName]] < 0} {
-    continue
-  }
-  set leaves [::gate_leaves [[$inst findITerm GCLK] getNet]]
-  if {![llength $leaves]} {
-    continue
-  }
-  set late [expr {[::mean_arrival $leaves] - $leaf_arrival}]
-  if {$late > 0.45} {
-    lappend late_gates [list $inst $late $leaves]
+  if {[llength $registers]} {
+    set leaves [lmap iterm $registers {::iterm_pin $iterm}]
+    set late [expr {[::mean_arrival $leaves] - $leaf_arrival}]
+    if {$late > 0.45} {
+      lappend late_groups [list "[llength $registers] ungated registers of $net_name" $registers $leaves $late]
+    }
   }
 }
-puts "Clock gates on the root with leaves over 0.45 ns late: [llength $late_gates]"
+puts "Root-fed groups with leaves over 0.45 ns late: [llength $late_groups]"
 
 set ::tap_buffer_delay $tap_buffer_delay
-foreach entry $late_gates {
-  lassign $entry inst late leaves
-  set input [$inst findITerm CLK]
-  set gate_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  lassign [$input getAvgXY] found pin_x pin_y
-  set buffer_name "gate_clock_tap_[string map {/ _ . _} [$inst getName]]"
+set group_index 0
+foreach group $late_groups {
+  lassign $group label iterms leaves late
+  set moved_pins [lmap iterm $iterms {::iterm_pin $iterm}]
+  set start_arrival [::mean_arrival $moved_pins]
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set pin_x [expr {$pin_x + $x / [llength $iterms]}]
+    set pin_y [expr {$pin_y + $y / [llength $iterms]}]
+  }
+  set buffer_name "late_clock_tap_[incr group_index]"
   set buffer [odb::dbInst_create $block $tap_master $buffer_name]
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  set gate_net [odb::dbNet_create $block "${buffer_name}_clk"]
-  $gate_net setSigType CLOCK
-  [$buffer findITerm X] connect $gate_net
-  $input disconnect
-  $input connect $gate_net
+  set group_net [odb::dbNet_create $block "${buffer_name}_clk"]
+  $group_net setSigType CLOCK
+  [$buffer findITerm X] connect $group_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $group_net
+  }
 
   # Up to four rounds, each aimed from the lateness measured in the last one;
   # the tap that brought the leaves nearest the mean is kept
-  set target [expr {$gate_arrival - $late}]
+  set target [expr {$start_arrival - $late}]
   set best_net {}
   set best_error 1e30
   for {set round 1} {$round <= 4} {incr round} {
@@ -159,10 +187,9 @@ foreach entry $late_gates {
     $buffer_input connect [lindex $tap 0]
     detailed_placement
     estimate_parasitics -placement
-    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set arrival [::mean_arrival $moved_pins]
     set late_now [expr {[::mean_arrival $leaves] - $leaf_arrival}]
-    puts [format "Clock gate %s round %d: clock pin %.3f ns from %s, leaves %.3f ns late" \
-      [$inst getName] $round $arrival [[lindex $tap 0] getName] $late_now]
+    puts [format "%s round %d: clock %.3f ns from %s, leaves %.3f ns late" $label $round $arrival [[lindex $tap 0] getName] $late_now]
     if {abs($late_now) < $best_error} {
       set best_error [expr {abs($late_now)}]
       set best_net [lindex $tap 0]
@@ -177,7 +204,7 @@ foreach entry $late_gates {
     $buffer_input disconnect
     $buffer_input connect $best_net
   }
-  puts [format "Clock gate %s: leaves %.3f ns late before, %.3f ns after" [$inst getName] $late $best_error]
+  puts [format "%s: leaves %.3f ns late before, %.3f ns after" $label $late $best_error]
 }
 
 set ::sram_taps {}
