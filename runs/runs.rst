@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run of the flow that decided something, in order. Timing is at the slow
-corner (1.08 V, 125 C) in mode func with ideal clocks unless a record says
-otherwise. Records of the runs are in the files named in the last column.
+Every run of the flow that decided something, in order. The RTL is frozen
+at c024b81 (r11); a later RTL change needs a reason from a report, a review
+or a failing test. Timing is at the slow corner (1.08 V, 125 C) in mode func
+with ideal clocks unless a record says otherwise. Records of the runs are in the files named in the last column.
 
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 Run  Commit    Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow DRC   Cells      Area (mm2) Record
@@ -16,11 +17,17 @@ r05  62d5b85   placement      -1.22    -11.4      -0.28     not run  n/a   118,3
 r06  9e7e3c8   GDS, sign-off  -0.79    -17.2      -0.19     0        134+  113,861    2.68       r06_first_pass.rst
 r07  b05f151   clock tree     -1.03    -10.5      +0.05     0        n/a   n/a        n/a        r07_tree_repair.rst
 r08  bb7a366   placement      -0.71    -8.0       -0.62     not run  n/a   n/a        n/a        r08_narrow_products.rst
+r09  651ce18   GDS, sign-off  -1.02    -22.7      -0.27     0        260   114,985    2.69       r09_clean_checkout.rst
+r10  a6d0b10   clock tree     -0.57    -4.5       +0.05     not run  n/a   n/a        n/a        r10_gated_read_registers.rst
+r11  8dd39e0   GDS, sign-off  -0.60    -10.4      -0.35     0        n/a   114,966    2.70       r11_solver_tree.rst
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 
 Cells are the synthesized count for synthesis runs and the placed count
 (with buffers and ties) for later stages. Area includes the 0.77 mm2 of SRAM.
-r06 is timed by the sign-off command on extracted parasitics with
+r06, r09 and r11 are timed by the sign-off command on extracted parasitics with
 propagated clocks, r07 by the flow after the tree (flow constraints, clocks
-propagated), r08 after placement with ideal clocks. The DRC of r06 had not finished
-when this table was written; 134 is what its finished parts found.
+propagated), r08 after placement with ideal clocks, r10 by the flow after the
+tree. The DRC of r06 had not finished when this table was written; 134 is what
+its finished parts found. The DRC count of r09 is the sign-off's NW.b1 markers
+inside u_filt0 and u_filt1, which the kit's deck does not find on the macros'
+own layout (r09 record); its extra deck 0 did not finish.

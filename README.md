@@ -8,9 +8,9 @@ returns max-log soft bits exactly 3,200 core cycles after the last sample.
 It is implemented flat as `gorse_eq` in IHP SG13G2 at 117 MHz with twelve
 SRAM macros.
 
-![Routed layout of gorse_eq, run r06](doc/layout.png)
+![Routed layout of gorse_eq, run r11](doc/layout.png)
 
-Routed layout of run r06, 2,991 x 1,508 um, one colour per unit. The RSSE
+Routed layout of run r11, 2,991 x 1,508 um, one colour per unit. The RSSE
 (magenta) fills the east band and the north-middle lane, the estimator (cyan)
 sits in the north-west lane by u_pinv, the solver (green) in the south-west
 lane by u_scratch, the FIR engine (yellow) around the filtered-burst pair and
@@ -19,108 +19,107 @@ made by `make picture`.
 
 ## Targets and results
 
-The function figures come from the CI run of commit 6dfaa54 (`make ci`, 55
-minutes). The layout figures come from run r06, built at commit 9e7e3c8 and
-judged by the sign-off command with that commit's sources
-(`runs/r06_first_pass.rst`), with one correction to the database that the
-record describes.
+The layout figures come from run r11, built at commit 8dd39e0 from an empty
+build folder and judged by the sign-off command with that commit's sources
+(`runs/r11_solver_tree.rst`). The function figures come from the sign-off's
+function checks at a0749bc, whose RTL is that of r11.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Latency | exactly 3,200 cycles | 3,200 in every run | bench, `bench_latency_cycles` |
 | Burst interval | at most 2,000 cycles | 1,700 | bench workload run |
-| Soft bits | bit-exact with the model | 10 of 10 runs pass, also on both netlists | bench, gatesim |
-| Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | `signoff --only coverage` |
-| Mutants | 85% (26 of 30), control 70% | 90% (27 of 30), 80% | `signoff --only mutants` |
-| Cells | about 31,000 (estimate) | 86,697 synthesized, 81,629 logic cells | r06, size check passes at 93,000 |
-| Outline | about 2:1, west to east | 2,990.88 x 1,508.22 um die, core 2.00:1 | r06 |
-| Starting utilization | 53% | 53.0% at floorplan, 60.7% routed | r06, `make check-layout` |
-| Setup at slow, func | 117 MHz (8.547 ns) | WNS -0.79 ns, TNS -17.2 ns, 77 endpoints | r06 sign-off |
-| Hold, all modes | no violation | WNS -0.19 ns (slow), -0.12 ns (fast), 13 to 40 endpoints | r06 sign-off |
-| Max transition | 1.2 ns | 210 pins over at slow, worst 2.26 ns | r06 sign-off |
-| Hold buffers | within 8% of cell area | 1.67% (1,950 cells) | r06, `make check-layout` |
-| Static IR drop | 3% per rail | 0.12% VDD, 0.16% VSS at 37.4 mW | r06 sign-off, sources at a 150 um chip TopMetal2 pitch |
-| DRC, LVS | clean | 134 NW.b1 errors at the abutted SRAM pairs (deck not finished), LVS clean | r06 sign-off |
-| Global-route overflow | none | 0 on every layer | r06 |
+| Soft bits | bit-exact with the model | 10 of 10 runs pass, also on both netlists | bench, gatesim (r11) |
+| Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | `signoff --only coverage` |
+| Mutants | 85% (26 of 30), control 70% | 90% (27 of 30), 85% (17 of 20) | `signoff --only mutants` |
+| Cells | about 31,000 (estimate) | 87,309 synthesized, 82,172 logic cells placed | r11, size check passes at 93,000 |
+| Outline | about 2:1, west to east | 2,990.88 x 1,508.22 um die, core 2.00:1 | r11, `make check-layout` |
+| Starting utilization | 53% | 53.3% at floorplan, 61.2% routed | r11, `make check-layout` |
+| Placed setup, func, slow | within 5% of the period (-0.43 ns) | -0.016 ns, TNS -0.11 ns | r11 flow log, ideal clocks |
+| Setup at slow, func | 117 MHz (8.547 ns) | WNS -0.60 ns, TNS -10.4 ns, 71 endpoints | r11 sign-off |
+| Setup at typical and fast, shift | met | +2.04 ns, +3.03 ns, shift +25 ns | r11 sign-off |
+| Hold, all modes | no violation | WNS -0.35 ns (slow), -0.23 ns (fast), 54 to 168 endpoints | r11 sign-off |
+| Max transition | 1.2 ns | 99 pins over at slow, worst 1.97 ns | r11 sign-off |
+| Hold buffers | within 8% of cell area | 1.77% (2,086 cells) | r11, `make check-layout` |
+| Static IR drop | 3% per rail | 0.16% VDD, 0.13% VSS at 37.1 mW | r11 sign-off, sources at a 150 um chip TopMetal2 pitch |
+| DRC, LVS | clean | LVS clean; 260 NW.b1 markers of sign-off's macro view (r09), none on the macros' own layout | r09 sign-off, `make check-wells` |
+| Global-route overflow | none | 0 on every layer | r11 |
 
 ## Status
 
 Nothing is signed off: `signoff` has not given SIGNOFF PASS. The whole
-sign-off ran on the routed database of r06 and every item that fails stands
-in `signoff/pending` with its figure.
+sign-off ran on the routed databases of r09 and r11, and every item that
+fails stands in `signoff/pending` with its figure.
+
+RTL freeze is declared for the RTL of commit c024b81, which r11 carries.
+From here an RTL change needs a reason from a report, a review or a failing
+test. The setup miss in the ACS loop is such a report.
 
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), the design review
-  table (`doc/design_review.rst`), integration notes.
+  table with three rounds (`doc/design_review.rst`), integration notes.
 - Bit-exact reference model and generated test cases, with a model check.
-- RTL of every unit at full size, with `ACS_UNITS` = 1. Clock gates on every
-  enabled register bank of eight flops or more, added in synthesis, bring
-  the size under the size check's bar.
+- RTL of every unit at full size, with `ACS_UNITS` = 1. Resets are sampled
+  by `clk` in the core, so `u_pinv` is closed before the core resets and a
+  ring reset can never write it (`make pinv-reset` holds the netlist to it).
 - Self-checking testbench: ten runs pass on the RTL and on both netlists.
   Coverage and mutants pass their bars and run in CI.
-- Scan: every flop scanned, eight chains stitched by placement, none ending
-  on a synchronizer's first stage; `make scan-shift` shifts through every
-  chain of the routed netlist.
-- The project's clock tree script with SRAM clock taps ahead of the register
-  leaves, timing repair after the tree with the constraints read again.
+- Scan: every flop scanned, eight chains stitched by placement;
+  `make scan-shift` shifts through every chain of the routed netlist.
+- The project's clock tree script: SRAM clock taps ahead of the register
+  leaves, late root branches moved to earlier taps, timing repair after the
+  tree with the constraints read again.
+- The placed design meets the stage bar at the slow corner (r11).
 - Routing on Metal2 to Metal5, antenna repair, fill without decap, GDS.
-  Equivalence, crossings, structure, antennas, routing, grid, macros and LVS
-  pass.
-- Own checks: floorplan and chains (CI), layout figures, clock report, scan
-  shift, four-state reset, each seen failing on a bad input.
+  Equivalence, crossings, structure, antennas, routing, grid, macros, IR
+  drop and LVS pass.
+- `make signoff` ran from a clean checkout to GDS and the whole sign-off
+  (r09, r11).
+- Own checks: floorplan and chains (CI), u_pinv reset paths (CI), layout
+  figures, clock report, scan shift, four-state reset, N-wells around the
+  SRAMs, each seen failing on a bad input.
 
 Open (also in `signoff/pending`):
 
-- Setup: 77 endpoints at the slow corner, worst -0.79 ns, mostly the first
-  stage of the solver's 26 x 20 multiplier, whose slice products' carry
-  chains take 8.4 ns. Five slices and narrower slice products did not help
-  (`runs/r07_tree_repair.rst`, `runs/r08_narrow_products.rst`). The
-  multiplicand has to be split as well.
-- Hold: the scan inputs' first flops and a few scan paths, 13 endpoints at
-  slow and 40 at fast, worst -0.19 ns. No repair runs on the routed
-  database yet.
-- Transition: 210 pins over 1.2 ns at slow, mostly enables of the new bank
-  clock gates in the RSSE, and two SRAM outputs over their 64 fF.
-- Clocks: the ungated clk flops (SRAM read registers, in_ready) reach their
-  clock up to 0.96 ns after the mean, over the 0.5 ns allowed at port
-  registers, and six of their clock pins have 232 ps of slew at typical
-  against 150 ps. The SRAM taps land 0.07 to 0.54 ns ahead of the leaves,
-  not 0.4 ns each.
-- Proof against the RTL: synthesis merged or renamed registers around the
-  new bank clock gates, so 1,657 RTL registers find no partner in the
-  netlist, and with them as free inputs 117 registers read as different and
-  1,220 stay undecided. Equivalence with the synthesized netlist passes and
-  the bench passes on both netlists.
-- DRC: 134 NW.b1 errors (PWell under 1.8 um between NWells of different
-  nets) where the back-to-back SRAM pairs of the middle row abut, 130 of
-  them at u_filt0/u_filt1. The pairs need a gap. The deck had not finished
-  when this commit was made; its other finished parts found nothing, and the
-  antenna check passes.
-- The whole sign-off record (`--record`, `runs/signoff.csv`) is not written:
-  the run that was to write it was stopped by the machine's memory limit
-  while a second sign-off and CI ran beside it.
-- The RTL of this commit has two changes that no layout has yet: the
-  schedule gate's enable without `in_valid` and the five-slice solver
-  multiplier. Bench, coverage and mutants pass on it.
-- RTL freeze is not declared: the multiplier restructure above is still to
-  come.
-- Mutant survivors that need better tests: RSSE start-up sum bit, schedule
-  bank select at RSSE start, solver sequencer constants, the STATUS burst
-  counter above 256 bursts, ring frames longer than 44 bits, and an idle
-  SRAM enable.
+- Setup: 71 endpoints at the slow corner, worst -0.60 ns, in the RSSE's ACS
+  loop. No repair runs on the routed database yet.
+- Hold: scan data pins of short scan paths, 54 endpoints at slow and 168 at
+  fast, worst -0.35 ns. A repair stage for the routed database is written
+  but not yet part of the flow.
+- Transition: 99 pins over 1.2 ns at slow, and two SRAM outputs of u_filt1
+  over their 64 fF.
+- Clocks: port skew 0.89 ns at slow on the ungated intake registers, and
+  clock slew of 247 ps at typical on 20 pins. The late-branch step for
+  ungated registers (42fb871) has not been through a full run. The SRAM taps
+  land -0.02 to 1.46 ns ahead of the leaves once routed, not about 0.4 ns.
+- Proof against the RTL: 256 RTL registers find no partner in the netlist
+  (merged sign copies of multiplier slices, the solver's state register,
+  which the proof's reader recodes, and a few counters), and 1,912 registers
+  read as different through them. Equivalence with the synthesized netlist
+  passes and the bench passes on both netlists.
+- DRC: sign-off reports NW.b1 inside u_filt0 and u_filt1 on loose N-well
+  strips of its view of the macros; the kit's deck on the macros' own layout
+  finds none (`make check-wells` stands in, pending row with a `tool:`
+  reason). The extra DRC deck 0 has not finished in any run.
+- The sign-off record (`runs/signoff.csv`) is not written: the r09 run was
+  stopped by the machine's memory limit, and r11's DRC was still running at
+  this commit.
+- Mutant survivors: six remain, and each changes nothing at the ports (the
+  reasons are in `runs/r11_solver_tree.rst`). The ring run now covers the
+  STATUS burst counter past 256 bursts.
+- The second stepping (`gorse_eq_b`) is not started.
 - The reset check runs on the RTL as converted to plain Verilog by Yosys,
-  since Icarus 13 cannot parse parts of the RTL (unpacked array parameters,
-  `|->` in assertions).
-- CI takes about 55 minutes, over the 20 aimed at: repair at placement
-  spends 23 minutes buffering nets for the library's fanout limit of 8.
+  since Icarus 13 cannot parse parts of the RTL.
+- CI took 55 minutes on a loaded machine at the last measurement, over the
+  20 aimed at: placement repair spends 12 minutes buffering nets for the
+  library's fanout limit of 8.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
-KLayout, ImageMagick for the picture, Python 3 with NumPy, and the IHP
-SG13G2 kit.
+KLayout with its Python module (`PYTHON_EXE`, for `make check-wells`),
+ImageMagick for the picture, Python 3 with NumPy, and the IHP SG13G2 kit.
 
 ## Use
 
@@ -129,7 +128,8 @@ make ci          # the test command: model, reset check, bench, coverage, mutant
 make place       # synthesis, floorplan with scan, placement and timing repair
 make finish      # clock tree, routing, fill and GDS
 make cases       # regenerate tests/cases from the model
-make signoff     # from a clean checkout: GDS, the whole sign-off, scan shift, reset, layout and clock checks
+make signoff     # from a clean checkout: GDS, the whole sign-off and the own checks
+make check-wells # N-well rules around each SRAM with the macros' own layout
 ```
 
 ## Repository
