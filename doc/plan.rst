@@ -268,6 +268,14 @@ at the slow corner (``flow/cts_finish.tcl``). The script picks the tap from
 the arrival and distance of every buffer of that tree, measures the result
 and moves a tap that lands more than 80 ps off.
 
+The tree builder can leave a root-fed branch late, such as the scheduler's
+gate, whose registers sit by the units they start, or the few ungated
+intake registers. Port registers must be within 0.5 ns of the mean, so a
+root-fed gate or group of ungated registers whose leaves come over 0.45 ns
+late is given its own buffer from an earlier point of the root tree, in the
+same way as the SRAM taps. The SRAM read registers load only after a read,
+so each has a clock gate and sits on a balanced gated branch.
+
 The only crossings are the ring registers into the core (held data qualified
 by a toggle synchronizer), status back into the ring the same way, the
 pseudo-inverse write request and its grant, and each reset into both
