@@ -41,7 +41,7 @@ function checks at a0749bc, whose RTL is that of r11.
 | Max transition | 1.2 ns | 99 pins over at slow, worst 1.97 ns | r11 sign-off |
 | Hold buffers | within 8% of cell area | 1.77% (2,086 cells) | r11, `make check-layout` |
 | Static IR drop | 3% per rail | 0.16% VDD, 0.13% VSS at 37.1 mW | r11 sign-off, sources at a 150 um chip TopMetal2 pitch |
-| DRC, LVS | clean | LVS clean; 260 NW.b1 markers of sign-off's macro view (r09), none on the macros' own layout | r09 sign-off, `make check-wells` |
+| DRC, LVS | clean | LVS clean; 260 NW.b1 markers of sign-off's macro view, none on the macros' own layout; extra decks 0 and 4 not finished | r09, r11 sign-off, `make check-wells` |
 | Global-route overflow | none | 0 on every layer | r11 |
 
 ## Status
