@@ -405,6 +405,86 @@ proc ::remove_rebuffer_chains {} {
   puts "Chained rebuffer cells removed: $removed"
 }
 
+# CLOCK LEAVES
+# Some leaf nets of the tree builder reach registers 250 to 650 um from their
+# buffer. Routed, their far registers read up to 153 ps of clock slew at
+# typical against 150 ps (r17), although the placement estimate at the tree
+# stage gave them 0.06 to 0.16 ns at slow, under the tree stage's own mending.
+# A clock net with a register over the limit at slow on the extracted database
+# has each group of its registers within 150 um that lies over 150 um from
+# its driver fed through a buffer at the group's centre. The spine's nets are
+# left as built. The limit is taken at slow, where 0.16 ns reads as 0.12 to
+# 0.13 ns at typical on r17's leaves.
+proc ::buffer_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 150]
+  set register_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set register_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set nets 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]
+        || [regexp {^clock_spine_} [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $register_pins $iterm]} {
+        continue
+      }
+      set pin [dict get $register_pins $iterm]
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $pin $x $y $slew [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    incr nets
+    set loads [lsort -integer -decreasing -index 4 $loads]
+    while {[llength $loads]} {
+      lassign [lindex $loads 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      set group_worst 0.0
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign $load pin x y slew
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend group $pin
+          set group_worst [expr {max($group_worst, $slew)}]
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        } else {
+          lappend rest $load
+        }
+      }
+      set loads $rest
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      if {$group_worst <= $limit || abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $reach} {
+        continue
+      }
+      insert_buffer -load_pins $group -buffer_cell sg13g2_buf_8 \
+        -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] \
+        -buffer_name clock_leaf -net_name clock_leaf_net
+      [[sta::sta_to_db_pin [lindex $group 0]] getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  puts "Clock leaves over [format %.3f $limit] ns: $nets nets, $added buffers added"
+}
+
 # REPAIR ROUND
 # Repairs on the extracted database, then legalization of the changed cells
 # and an incremental route. Setup is repaired under each of -setup_modes in
@@ -425,6 +505,7 @@ proc ::route_repair_round {round hold_margin args} {
   set footprint_args {}
   append_env_var footprint_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
   # SLEW AND CAPACITANCE
+  ::buffer_clock_leaves 0.16
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$footprint_args -verbose
   ::upsize_slow_drivers [expr {[::constraint_slew_limit] * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
   ::buffer_detours $::env(REPORTS_DIR)/5_3_route_repair_detours_$round.rpt $extracted $cells_before $nets_before
