@@ -413,8 +413,10 @@ proc ::remove_rebuffer_chains {} {
 # A clock net with a register over the limit at slow on the extracted database
 # has each group of its registers within 150 um that lies over 150 um from
 # its driver fed through a buffer at the group's centre. The spine's nets are
-# left as built. The limit is taken at slow, where 0.16 ns reads as 0.12 to
-# 0.13 ns at typical on r17's leaves.
+# left as built, and so are the clock nets that the second stepping's ECO
+# holds dont_touch, on which insert_buffer stops (RSZ-3006). The limit is
+# taken at slow, where 0.16 ns reads as 0.12 to 0.13 ns at typical on r17's
+# leaves.
 proc ::buffer_clock_leaves {limit} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 150]
@@ -425,7 +427,7 @@ proc ::buffer_clock_leaves {limit} {
   set nets 0
   set added 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -592,7 +594,15 @@ proc ::route_repair_round {round hold_margin args} {
     }
   }
   puts "Round $round: nets to route again [dict size $touched], wires removed here $destroyed"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_$round.rpt
+
+  # The incremental global route gets no congestion iterations, and leaves
+  # any overflow to the detailed router. With its default iterations in r18
+  # it ripped up 2,312 routed nets that no repair had touched, dropped the
+  # spacing rule of ten RSSE clock nets and took 40 minutes, and detailed
+  # routing started from 37,245 violations. Without them it took 5.5
+  # minutes and moved 6 nets, and detailed routing started from 14,189.
+  global_route -end_incremental -congestion_iterations 0 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_$round.rpt
 
   # DETAILED ROUTE
   detailed_route {*}[::detailed_route_args $round]
