@@ -10,7 +10,9 @@ figures are those of its placement (it was stopped in detailed routing).
 r17's are those of its routed database at the first extraction of the route
 repair stage, with propagated clocks and extracted parasitics, before the
 stage (which did not finish) repaired anything; its clocks were judged by
-the sign-off's clocks group.
+the sign-off's clocks group. r18 was a clean ``make signoff`` stopped in the
+first round of its route repair; its figures are those of the first
+extraction, func and capture at slow.
 
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 Run  Commit    Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow DRC   Cells      Area (mm2) Record
@@ -32,6 +34,7 @@ r14  dc846af   GDS, timing    -0.07    -0.12      +0.06     0        n/a   n/a  
 r15  c8e62b4   synthesis      n/a      n/a        n/a       n/a      n/a   87,488     2.13       r15_register_names.rst
 r16  caca723   detail route   -0.003   -0.012     n/a       not run  n/a   n/a        n/a        r16_clock_spine.rst
 r17  a44bbcb   route repair   -11.93   -343.2     -0.28     0        n/a   115,231    2.69       r16_clock_spine.rst
+r18  5daf341   route repair   -10.18   -321.7     -0.33     0        n/a   n/a        n/a        r18_route_repair_runtime.rst
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 
 Cells are the synthesized count for synthesis runs and the placed count

@@ -54,11 +54,13 @@ not finished, sign-off's clocks group only).
 
 Nothing is signed off: `signoff` has not given SIGNOFF PASS. The last whole
 sign-off ran on r12, whose figures fill the table above; every item that
-fails stands in `signoff/pending` with its figure. Since then the synthesis,
-the clock tree and the route repair have changed, and run r17 has had only
-the sign-off's clocks group (see below). The next whole run,
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout, judges both
-levels side by side.
+fails stands in `signoff/pending` with its figure. Run r18, a clean
+`make signoff SIGNOFF_FLAGS=--record` of commit 5daf341, was stopped in the
+first round of its route repair: the incremental routes of that round were
+not converging (`runs/r18_route_repair_runtime.rst`). The incremental global
+route now runs without congestion iterations (commit 1eb9192), and run r19
+repeats the flow with it; its detailed routes still slow down on a few
+hundred Metal4 and Metal5 violations in a replay.
 
 The RTL was frozen at c024b81. Two registers that carry no information were
 removed after it (commit c8e62b4, the proof against the RTL gave the reason),
@@ -107,7 +109,10 @@ Open (also in `signoff/pending`):
   session, so no run of the current flow has a repaired setup figure; at its
   first extraction one ACS lane beside u_md0's pins read -11.9 ns, on nets
   detoured to 0.14 to 0.25 pF, which its first round sized back to +0.011 ns.
-- Clock slew at typical: 153.3 ps on two clock pins of r17 against 150 ps.
+- Clock slew at typical: 153.3 ps on two clock pins of r17 against 150 ps,
+  on leaves that reach registers 250 to 650 um from their buffer. The route
+  repair now buffers such leaves (commit 5daf341); no routed run has been
+  measured after it.
 - SRAM clock lead: 0.08 to 0.43 ns once routed (r17), against about 0.4 ns.
 - Proof against the RTL: passes on the synthesized netlist of the new
   synthesis, not yet run on a routed netlist of it (the row stays until then).
@@ -123,13 +128,12 @@ Open (also in `signoff/pending`):
   nothing at the ports (the reasons are in `runs/r11_solver_tree.rst`).
 - The reset check runs on the RTL as converted to plain Verilog by Yosys,
   since Icarus 13 cannot parse parts of the RTL.
-- CI passed in 24 minutes at the last landing (7416904), over the 20 aimed
-  at; placement repair alone spends 12 minutes buffering nets for the
-  library's fanout limit of 8.
-- Run time: the route repair stage took 100 minutes on the r14 trial (5
-  threads), and r17's first round ran over 80 minutes without finishing
-  (1,173 cells and 2,869 nets changed), so a clean
-  `make signoff` of both levels takes most of a session.
+- Run time: with 14 threads the flow reaches a routed database in about 55
+  minutes, but the route repair's first round ran 2 hours in r18 without
+  finishing (37,245 violations in its first detailed-route iteration). Its
+  replay with the incremental global route of commit 1eb9192 started from
+  14,189 and stalled near 250 on Metal4 and Metal5 after 20 iterations. A
+  clean `make signoff` of both levels does not yet fit in a session.
 
 ## Tools
 
