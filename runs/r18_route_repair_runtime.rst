@@ -75,10 +75,22 @@ Detailed route, later iterations   33,570, 32,174   3,200, 2,822, 469
 ================================== ================ ================
 
 The replay's detailed route then slowed to a few hundred violations on
-Metal4 and Metal5, 247 after 15 iterations.
+Metal4 and Metal5, 247 after 15 iterations, and rose again to 637 in the
+17th. A second replay stopped after six iterations to read them::
+
+  333 violations: Short Metal4 247, Metal Spacing Metal4 63, Metal5 19, Via4 4
+  by source: VSS 186, VDD 87, u_md0/u_macro 42, rsse_dec_addr[3] 33, ...
+  all within x 2,300 to 3,000 um, y 1,300 to 1,500 um (u_md0 and u_dec0)
+
+They are repaired nets routed over u_md0 and u_dec0 on Metal4, shorted to
+the SRAMs' supply pins, which stand upright on Metal4 across each macro.
+The global router had taken that layer as free there. The repair rounds now
+count Metal4 over every SRAM as full for their incremental routes (commit
+3b7b1a8), which r19 tries.
 
 Not run
 -------
 
 The route repair to its end, fill, GDS, both sign-offs and the own checks.
-r19 runs the flow of commit 1eb9192 from a clean build.
+r19 runs the flow of commit 1eb9192 from a clean build, with the route
+repair of commit 3b7b1a8.

@@ -58,9 +58,9 @@ fails stands in `signoff/pending` with its figure. Run r18, a clean
 `make signoff SIGNOFF_FLAGS=--record` of commit 5daf341, was stopped in the
 first round of its route repair: the incremental routes of that round were
 not converging (`runs/r18_route_repair_runtime.rst`). The incremental global
-route now runs without congestion iterations (commit 1eb9192), and run r19
-repeats the flow with it; its detailed routes still slow down on a few
-hundred Metal4 and Metal5 violations in a replay.
+route now runs without congestion iterations (commit 1eb9192), and Metal4
+over the SRAMs, where their supply pins stand, counts as full for it
+(commit 3b7b1a8). Run r19 repeats the flow with both.
 
 The RTL was frozen at c024b81. Two registers that carry no information were
 removed after it (commit c8e62b4, the proof against the RTL gave the reason),
@@ -132,8 +132,9 @@ Open (also in `signoff/pending`):
   minutes, but the route repair's first round ran 2 hours in r18 without
   finishing (37,245 violations in its first detailed-route iteration). Its
   replay with the incremental global route of commit 1eb9192 started from
-  14,189 and stalled near 250 on Metal4 and Metal5 after 20 iterations. A
-  clean `make signoff` of both levels does not yet fit in a session.
+  14,189 and stalled near 250 violations, shorts to the SRAMs' Metal4
+  supply pins, after 20 iterations. A clean `make signoff` of both levels
+  does not yet fit in a session.
 
 ## Tools
 
