@@ -5,7 +5,6 @@ source $::env(FLOW_SCRIPTS)/route_procs.tcl
 # 5_2_route.odb, and places filler cells again once this script ends.
 set block [ord::get_db_block]
 remove_fillers
-::reserve_sram_metal4
 set_dont_use $::env(DONT_USE_CELLS)
 set start_cells [::cell_snapshot $block]
 

@@ -487,24 +487,6 @@ proc ::buffer_clock_leaves {limit} {
   puts "Clock leaves over [format %.3f $limit] ns: $nets nets, $added buffers added"
 }
 
-# METAL4 OVER THE SRAMS
-# Each SRAM has its supply pins upright on Metal4 across its whole area, so
-# a signal can cross it on Metal4 only between them. The global router took
-# that layer as free there, and in the replay of r18's first round the
-# detailed router was left with 333 violations, 273 of them shorts to those
-# pins over u_md0 and u_dec0. Metal4 over every SRAM is taken as full for
-# the repair rounds' incremental routes.
-proc ::reserve_sram_metal4 {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal4 -adjustment 1.0
-  }
-}
-
 # REPAIR ROUND
 # Repairs on the extracted database, then legalization of the changed cells
 # and an incremental route. Setup is repaired under each of -setup_modes in

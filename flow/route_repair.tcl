@@ -36,7 +36,6 @@ proc ::report_round_time {round start} {
   puts [format "Round %s took %.1f min" $round [expr {([clock seconds] - $start) / 60.0}]]
 }
 
-::reserve_sram_metal4
 set start [clock seconds]
 ::extract_round $::env(RESULTS_DIR)/5_2_route.odb $setup_modes
 ::report_round_time extraction $start
