@@ -84,13 +84,17 @@ Metal4 and Metal5, 247 after 15 iterations, and rose again to 637 in the
 
 They are repaired nets routed over u_md0 and u_dec0 on Metal4, shorted to
 the SRAMs' supply pins, which stand upright on Metal4 across each macro.
-The global router had taken that layer as free there. The repair rounds now
-count Metal4 over every SRAM as full for their incremental routes (commit
-3b7b1a8), which r19 tries.
+The global router had taken that layer as free there. Counting Metal4 over
+every SRAM as full for the incremental global route (commit 3b7b1a8) changed
+nothing: r19's first round started its detailed route from the same 14,189
+violations, and the change was reverted. The first round, which changes
+thousands of nets, now routes the whole design again from scratch, as the
+main route does in 28 minutes on 14 threads without a violation (commit
+6fd06e1). The later rounds, which change tens of nets, stay incremental.
 
 Not run
 -------
 
 The route repair to its end, fill, GDS, both sign-offs and the own checks.
 r19 runs the flow of commit 1eb9192 from a clean build, with the route
-repair of commit 3b7b1a8.
+repair of commit 6fd06e1.

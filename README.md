@@ -58,9 +58,9 @@ fails stands in `signoff/pending` with its figure. Run r18, a clean
 `make signoff SIGNOFF_FLAGS=--record` of commit 5daf341, was stopped in the
 first round of its route repair: the incremental routes of that round were
 not converging (`runs/r18_route_repair_runtime.rst`). The incremental global
-route now runs without congestion iterations (commit 1eb9192), and Metal4
-over the SRAMs, where their supply pins stand, counts as full for it
-(commit 3b7b1a8). Run r19 repeats the flow with both.
+route now runs without congestion iterations (commit 1eb9192), and the
+first round, which changes thousands of nets, routes the whole design again
+from scratch (commit 6fd06e1). Run r19 repeats the flow with both.
 
 The RTL was frozen at c024b81. Two registers that carry no information were
 removed after it (commit c8e62b4, the proof against the RTL gave the reason),
