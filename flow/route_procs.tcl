@@ -610,7 +610,10 @@ proc ::route_repair_round {round hold_margin args} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_$round.rpt
+    # In r19 its 30 iterations left six gcells beside u_dec0 one track
+    # over, which the detailed router takes up.
+    global_route -congestion_iterations 30 -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_$round.rpt
   } else {
     # The incremental global route gets no congestion iterations, and
     # leaves any overflow to the detailed router. With its default
