@@ -90,11 +90,14 @@ nothing: r19's first round started its detailed route from the same 14,189
 violations, and the change was reverted. The first round, which changes
 thousands of nets, now routes the whole design again from scratch, as the
 main route does in 28 minutes on 14 threads without a violation (commit
-6fd06e1). The later rounds, which change tens of nets, stay incremental.
+6fd06e1). Its global route may leave a little overflow to the detailed
+router (commit 76a89a7), since in r19 thirty iterations left six gcells
+beside u_dec0 one track over. The later rounds, which change tens of nets,
+stay incremental.
 
 Not run
 -------
 
 The route repair to its end, fill, GDS, both sign-offs and the own checks.
 r19 runs the flow of commit 1eb9192 from a clean build, with the route
-repair of commit 6fd06e1.
+repair of commit 76a89a7.

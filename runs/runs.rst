@@ -12,7 +12,9 @@ repair stage, with propagated clocks and extracted parasitics, before the
 stage (which did not finish) repaired anything; its clocks were judged by
 the sign-off's clocks group. r18 was a clean ``make signoff`` stopped in the
 first round of its route repair; its figures are those of the first
-extraction, func and capture at slow.
+extraction, func and capture at slow. r19's are those after its first repair round, which
+routed the design again from scratch (flow of 1eb9192, route repair of
+76a89a7).
 
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 Run  Commit    Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow DRC   Cells      Area (mm2) Record
@@ -35,6 +37,7 @@ r15  c8e62b4   synthesis      n/a      n/a        n/a       n/a      n/a   87,48
 r16  caca723   detail route   -0.003   -0.012     n/a       not run  n/a   n/a        n/a        r16_clock_spine.rst
 r17  a44bbcb   route repair   -11.93   -343.2     -0.28     0        n/a   115,231    2.69       r16_clock_spine.rst
 r18  5daf341   route repair   -10.18   -321.7     -0.33     0        n/a   n/a        n/a        r18_route_repair_runtime.rst
+r19  76a89a7   route repair   -20.41   -257.3     -0.12     0        n/a   n/a        n/a        r19_full_route.rst
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 
 Cells are the synthesized count for synthesis runs and the placed count

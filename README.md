@@ -60,7 +60,10 @@ first round of its route repair: the incremental routes of that round were
 not converging (`runs/r18_route_repair_runtime.rst`). The incremental global
 route now runs without congestion iterations (commit 1eb9192), and the
 first round, which changes thousands of nets, routes the whole design again
-from scratch (commit 6fd06e1). Run r19 repeats the flow with both.
+from scratch (commits 6fd06e1, 76a89a7). In run r19 that route converged in
+56 minutes, but detoured ACS lane 5 beside u_md0's pins again, to -20.4 ns
+(`runs/r19_full_route.rst`). The cause is a placement hot spot in the pin
+channel of u_md0 and u_dec0, which the next runs address at placement.
 
 The RTL was frozen at c024b81. Two registers that carry no information were
 removed after it (commit c8e62b4, the proof against the RTL gave the reason),
@@ -129,12 +132,13 @@ Open (also in `signoff/pending`):
 - The reset check runs on the RTL as converted to plain Verilog by Yosys,
   since Icarus 13 cannot parse parts of the RTL.
 - Run time: with 14 threads the flow reaches a routed database in about 55
-  minutes, but the route repair's first round ran 2 hours in r18 without
-  finishing (37,245 violations in its first detailed-route iteration). Its
-  replay with the incremental global route of commit 1eb9192 started from
-  14,189 and stalled near 250 violations, shorts to the SRAMs' Metal4
-  supply pins, after 20 iterations. A clean `make signoff` of both levels
-  does not yet fit in a session.
+  minutes. The route repair is the open part: its first round did not
+  converge in 2 hours when routed incrementally (r18), and takes 56 minutes
+  when routed from scratch (r19), which brings back the detours. A clean
+  `make signoff` of both levels does not yet fit in a session.
+- Placement hot spot: every full route (r17, r18, r19) detours the nets of
+  ACS lane 5 and of the RSSE's u_md0 and u_dec0 interfaces beside those
+  SRAMs' pins (0.14 to 0.25 pF on nets whose pins lie within 100 um).
 
 ## Tools
 
