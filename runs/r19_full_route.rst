@@ -55,10 +55,33 @@ out of the pin channel of u_md0 and u_dec0 (a partial blockage or a
 density limit there), and judge it at global route by the first
 extraction, before any repair.
 
+Sign-off groups after round 1
+-----------------------------
+
+``signoff run signoff/gorse_eq.toml --only clocks,slack,electrical`` on the
+database after round 1 (no fill), which also shows what routing the clock
+nets again from scratch costs::
+
+  fail port_skew/func/slow_1p08V_125C/clk: 0.55862 ns (at most 0.5), u_est/ring_i[394]$_DFF_P_/CLK at 3.795, mean 3.237
+  fail slew/func/typ_1p20V_25C: 294.16 ps (at most 150), u_rsse/buffer_soft[112]$_DFFE_PP_/CLK; 6 of 13224 pins over
+  fail capacitance/func/slow_1p08V_125C: 15 pins over; worst u_md0/u_macro/A_DOUT[26] 169.9 fF (at most 64)
+  fail fanout/func/slow_1p08V_125C: 16 pins over; worst clkbuf_0_ring_clk_regs/X 16 (at most 8)
+
+- Port skew at slow went from 0.460 ns (r17, main route) to 0.559 ns, and
+  clock slew at typical to 294 ps on six RSSE registers: the clock leaves
+  that round 1 had buffered for the main route's wires were routed anew,
+  and the second round found six new leaves over 0.16 ns at slow. A full
+  route must keep the clock nets' wires.
+- Sixteen clock tree buffers drive more loads than the library's fanout
+  limit of 8: eleven level-0 buffers of the tree builder drive 16 (the
+  ring_clk root, the estimator and FIR multipliers, RSSE gates and the
+  solver), four of clock_gate_driver_4's level-2 buffers drive 9 to 15.
+  r12 had one such buffer (clkbuf_4_8_0_clk_regs, 13). The tree stage does
+  not yet hold the tree builder's upper levels to 8.
+
 Not run
 -------
 
-r19's second round had started its incremental route when the session's
-work was landed, and was stopped; fill, GDS, sign-off and the ECO did not
-run. The sign-off's clocks, slack and electrical groups were started on the
-database after round 1 (see below if they finished).
+r19's second round (400 cells, 1,106 nets, routed incrementally) was
+stopped in its detailed route when the session's work was landed; fill,
+GDS, the other sign-off groups and the ECO did not run.

@@ -114,8 +114,12 @@ Open (also in `signoff/pending`):
   detoured to 0.14 to 0.25 pF, which its first round sized back to +0.011 ns.
 - Clock slew at typical: 153.3 ps on two clock pins of r17 against 150 ps,
   on leaves that reach registers 250 to 650 um from their buffer. The route
-  repair now buffers such leaves (commit 5daf341); no routed run has been
-  measured after it.
+  repair now buffers such leaves (commit 5daf341). After r19's first
+  round, which routed the clock nets again from scratch, sign-off read
+  294 ps on six RSSE registers and port skew 0.559 ns at slow (limit
+  0.5 ns), so a full route must keep the clock wires.
+- Clock tree fanout: sixteen tree buffers drive more than the library's 8
+  loads (up to 16, r19), which the sign-off's electrical group fails.
 - SRAM clock lead: 0.08 to 0.43 ns once routed (r17), against about 0.4 ns.
 - Proof against the RTL: passes on the synthesized netlist of the new
   synthesis, not yet run on a routed netlist of it (the row stays until then).
