@@ -83,5 +83,5 @@ Not run
 -------
 
 r19's second round (400 cells, 1,106 nets, routed incrementally) was
-stopped in its detailed route when the session's work was landed; fill,
+stopped in its detailed route to record these results; fill,
 GDS, the other sign-off groups and the ECO did not run.

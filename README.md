@@ -108,10 +108,10 @@ Open (also in `signoff/pending`):
 
 - Setup: r12 misses by 0.086 ns on 9 endpoints at slow. The route repair
   now sizes setup in the func and capture modes and met setup by 0.013 ns on
-  a trial on r14's routed database. r17's route repair did not finish in the
-  session, so no run of the current flow has a repaired setup figure; at its
-  first extraction one ACS lane beside u_md0's pins read -11.9 ns, on nets
-  detoured to 0.14 to 0.25 pF, which its first round sized back to +0.011 ns.
+  a trial on r14's routed database. No run of the current flow has a
+  repaired setup figure. At the first extraction one ACS lane beside u_md0's
+  pins reads -10 to -12 ns on nets detoured to 0.14 to 0.25 pF (r17, r18),
+  and after r19's first round, routed from scratch, -20.4 ns.
 - Clock slew at typical: 153.3 ps on two clock pins of r17 against 150 ps,
   on leaves that reach registers 250 to 650 um from their buffer. The route
   repair now buffers such leaves (commit 5daf341). After r19's first
@@ -139,7 +139,7 @@ Open (also in `signoff/pending`):
   minutes. The route repair is the open part: its first round did not
   converge in 2 hours when routed incrementally (r18), and takes 56 minutes
   when routed from scratch (r19), which brings back the detours. A clean
-  `make signoff` of both levels does not yet fit in a session.
+  `make signoff` of both levels does not yet fit in eight hours.
 - Placement hot spot: every full route (r17, r18, r19) detours the nets of
   ACS lane 5 and of the RSSE's u_md0 and u_dec0 interfaces beside those
   SRAMs' pins (0.14 to 0.25 pF on nets whose pins lie within 100 um).
