@@ -123,9 +123,9 @@ Open (also in `signoff/pending`):
 - SRAM clock lead: 0.08 to 0.43 ns once routed (r17), against about 0.4 ns.
 - Proof against the RTL: passes on the synthesized netlist of the new
   synthesis, not yet run on a routed netlist of it (the row stays until then).
-- No whole sign-off has run since r12: slack, electrical, rtl and the layout
-  groups are not judged on r17, and the timing repair after the tree in the
-  func and capture modes (commit 7f66216) has only a tree-stage trial.
+- No whole sign-off has run since r12. On the current flow the rtl and
+  layout groups have not been judged, and slack, clocks and electrical only
+  on r19's database after its first repair round.
 
 - The second stepping (`gorse_eq_b`, `make eco-b`, `signoff/gorse_eq_b.toml`):
   its ECO rounds ran on r12 and r14-based trials only
