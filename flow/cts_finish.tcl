@@ -181,6 +181,66 @@ proc ::remove_unloaded_clock_buffers {} {
 }
 puts "Spine fanout: [::remove_unloaded_clock_buffers] tree buffers without a load removed"
 
+# TREE FANOUT
+# The tree builder leaves out the buffers of upper levels where their wires
+# are short, so a level-0 buffer drove sixteen level-4 buffers in r19, twice
+# the library's fanout limit. A clock buffer with more than 8 loads is
+# cloned beside itself, and its loads are shared out between the copies in
+# runs along the wider side of their spread. The depth of the tree is kept.
+proc ::split_clock_fanout {} {
+  set block [ord::get_db_block]
+  set limit 8
+  set split 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_buf_[0-9]+$} [$master getName]] || [regexp {^clock_spine_} [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK" || [$output isDoNotTouch]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit || [llength [$output getBTerms]]} {
+      continue
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set copies [expr {int(ceil([llength $loads] / double($limit)))}]
+    set share [expr {int(ceil([llength $loads] / double($copies)))}]
+    set location [$inst getLocation]
+    for {set copy 1} {$copy < $copies} {incr copy} {
+      set clone_name "clock_fanout_split_[incr ::clock_fanout_splits]"
+      set clone [odb::dbInst_create $block $master $clone_name]
+      $clone setLocation [lindex $location 0] [lindex $location 1]
+      $clone setPlacementStatus PLACED
+      set clone_net [odb::dbNet_create $block "${clone_name}_clk"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect $input
+      [$clone findITerm X] connect $clone_net
+      foreach load [lrange $loads [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+    }
+    incr split
+  }
+  detailed_placement
+  return $split
+}
+set ::clock_fanout_splits 0
+puts "Tree fanout: [::split_clock_fanout] clock buffers over 8 loads split, $::clock_fanout_splits copies added"
+
 set ::clock_wire_buffers 0
 set leaf_pins [all_registers -clock clk -edge_triggered -clock_pins]
 ::mend_long_clock_wires $leaf_pins
@@ -468,6 +528,7 @@ set ::unit_targets [dict create]
 puts "Unit balance: [::remove_unloaded_clock_buffers] tree buffers left without a load removed"
 ::balance_units 2
 ::balance_units 3
+puts "Tree fanout after the unit balance: [::split_clock_fanout] clock buffers split"
 ::balance_spine $sram_lead
 ::mend_long_clock_wires $leaf_pins
 ::balance_spine $sram_lead

@@ -107,5 +107,29 @@ set east_units {u_rsse u_trace u_md0 u_md1 u_dec0 u_dec1 u_rsse_gate u_trace_gat
 lassign [fence east_band [list [list [expr {$filt_x1 + $halo}] $core_south [expr {$core_east - 20.0}] $core_north]]] \
   east_group east_area
 lassign [fill_fence $east_group $east_units] east_count east_cells
+
+# KEEP-OUTS IN THE EAST BAND
+# The placer spreads a region's cells over the region's bounding box and sees
+# neither the SRAMs inside it nor their keep-outs. In r19 it put east band
+# cells over u_md0 and u_dec0, and detailed placement packed them into the
+# rows at those SRAMs' pins, where the router then detoured every net. Hard
+# blockages over the SRAMs and their keep-outs, cut to the band (the placer
+# counts a blockage's whole area in the region), hold global placement out.
+set dbu [$block getDbUnitsPerMicron]
+set band [list [expr {round(($filt_x1 + $halo) * $dbu)}] [$core yMin] [expr {round(($core_east - 20.0) * $dbu)}] [$core yMax]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {max([lindex $band 0], [$box xMin] - round($halo * $dbu))}]
+  set y0 [expr {max([lindex $band 1], [$box yMin] - round($halo * $dbu))}]
+  set x1 [expr {min([lindex $band 2], [$box xMax] + round($halo * $dbu))}]
+  set y1 [expr {min([lindex $band 3], [$box yMax] + round($halo * $dbu))}]
+  if {$x1 > $x0 && $y1 > $y0} {
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    puts [format "Keep-out blockage over %s: %.0f um2" [$inst getName] [expr {($x1 - $x0) * double($y1 - $y0) / ($dbu * $dbu)}]]
+  }
+}
 puts [format "Fence east_band: %d cells, %.0f um2 in %.0f um2 of rows (%.1f%%)" \
   $east_count $east_cells $east_area [expr {100.0 * $east_cells / $east_area}]]

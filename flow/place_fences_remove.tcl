@@ -1,4 +1,4 @@
-# Unit fences guide global placement only
+# Unit fences and keep-out blockages guide global placement only
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
@@ -9,4 +9,7 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-puts "Unit fences removed"
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+puts "Unit fences and keep-out blockages removed"

@@ -493,14 +493,12 @@ proc ::buffer_clock_leaves {limit} {
 # turn (mode name to case analysis), or under the constraints as read. A
 # round with -setup 0 mends slew, capacitance and hold only.
 proc ::route_repair_round {round hold_margin args} {
-  set options [dict merge {-setup_modes {} -setup 1 -antennas 1 -full_route 0} $args]
+  set options [dict merge {-setup_modes {} -setup 1 -antennas 1} $args]
   set block [ord::get_db_block]
   set cells_before [::cell_snapshot $block]
   set nets_before [::net_snapshot $block]
   set extracted [::violating_pins $::env(REPORTS_DIR)/5_3_route_repair_extracted_$round.rpt]
-  if {![dict get $options -full_route]} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
 
   # The resizer's buffer insertion needs the legalizer's grid, which
   # check_placement sets up.
@@ -597,34 +595,15 @@ proc ::route_repair_round {round hold_margin args} {
   }
   puts "Round $round: nets to route again [dict size $touched], wires removed here $destroyed"
 
-  # FULL ROUTE
-  # A round that changes thousands of nets in the east band is routed again
-  # from scratch. Routed incrementally, r18's first round (1,131 cells, 2,782
-  # nets) had not converged after two hours: its detailed route kept 250 to
-  # 640 violations over u_md0 and u_dec0, shorts to the supply pins that
-  # stand on Metal4 across each SRAM, which the main route, free to move
-  # every net, had avoided.
-  if {[dict get $options -full_route]} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    # In r19 its 30 iterations left six gcells beside u_dec0 one track
-    # over, which the detailed router takes up.
-    global_route -congestion_iterations 30 -allow_congestion \
-      -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_$round.rpt
-  } else {
-    # The incremental global route gets no congestion iterations, and
-    # leaves any overflow to the detailed router. With its default
-    # iterations in r18 it ripped up 2,312 routed nets that no repair had
-    # touched, dropped the spacing rule of ten RSSE clock nets and took 40
-    # minutes, and detailed routing started from 37,245 violations. Without
-    # them it took 5.5 minutes and moved 6 nets, and detailed routing
-    # started from 14,189.
-    global_route -end_incremental -congestion_iterations 0 -allow_congestion \
-      -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_$round.rpt
-  }
+  # INCREMENTAL GLOBAL ROUTE
+  # No congestion iterations: any overflow is left to the detailed router.
+  # With the default iterations in r18 the incremental route ripped up 2,312
+  # nets that no repair had touched, dropped the spacing rule of ten RSSE
+  # clock nets and took 40 minutes. Rerouting the whole design instead (r19)
+  # converged but routed the clock nets anew, which raised port skew at slow
+  # from 0.46 to 0.56 ns.
+  global_route -end_incremental -congestion_iterations 0 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_$round.rpt
 
   # DETAILED ROUTE
   detailed_route {*}[::detailed_route_args $round]

@@ -44,7 +44,7 @@ set start [clock seconds]
 # Repair aims 20 ps above the hold margin, which the rerouted nets took back
 # in the first routed trial.
 set start [clock seconds]
-::route_repair_round 1 [expr {$::env(GORSE_HOLD_MARGIN) + 0.02}] -setup_modes $setup_modes -antennas 0 -full_route 1
+::route_repair_round 1 [expr {$::env(GORSE_HOLD_MARGIN) + 0.02}] -setup_modes $setup_modes -antennas 0
 write_db $::env(RESULTS_DIR)/5_3_route_repair_1.odb
 ::extract_round $::env(RESULTS_DIR)/5_3_route_repair_1.odb $setup_modes
 ::report_round_time 1 $start
