@@ -514,9 +514,13 @@ proc ::route_repair_round {round hold_margin args} {
 
   # SETUP
   # The first round removes rebuffer chains first. Every round then sizes and
-  # swaps pins only, so that few nets are routed again. In the second round
+  # clones gates only, so that few nets are routed again. In the second round
   # that also takes back the delay of the repeaters that repair_design has
   # just added. Sizing aims GORSE_SETUP_MARGIN past zero where that is set.
+  # Pins are not swapped: a swapped pin loses its share of the extracted
+  # wire until the next extraction, and in r20's fourth round trial seven
+  # swaps showed 0.15 ns on a u_est multiplier path that routing and
+  # extraction gave back all but 7 ps of.
   set setup_modes [dict get $options -setup_modes]
   if {![dict size $setup_modes]} {
     set setup_modes [dict create constraints {}]
@@ -532,7 +536,7 @@ proc ::route_repair_round {round hold_margin args} {
     if {$round == 1 && $first_mode} {
       ::remove_rebuffer_chains
     }
-    repair_timing -setup -skip_buffering -skip_buffer_removal -max_iterations 300 {*}$footprint_args {*}$setup_args -verbose
+    repair_timing -setup -skip_buffering -skip_buffer_removal -skip_pin_swap -max_iterations 300 {*}$footprint_args {*}$setup_args -verbose
     puts [format "Round %d: worst setup in %s %.3f ns" $round $mode [sta::worst_slack -max]]
     ::unset_mode_cases $cases
     set first_mode 0
@@ -636,7 +640,9 @@ proc ::detailed_route_args {round} {
 proc ::repair_route_antennas {round} {
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+    # The diodes' global route keeps any overflow for the detailed router,
+    # as the rounds do. Without that it stopped r20 on GRT-0232.
+    repair_antennas -allow_congestion
     detailed_route {*}[::detailed_route_args $round]
     incr antenna_rounds
   }

@@ -49,29 +49,26 @@ write_db $::env(RESULTS_DIR)/5_3_route_repair_1.odb
 ::extract_round $::env(RESULTS_DIR)/5_3_route_repair_1.odb $setup_modes
 ::report_round_time 1 $start
 
-# SECOND ROUND
-# Nets that the first round made were repaired on placement estimates, and
-# are checked again now that they are routed.
-if {[::electrical_violations] > 0 || [sta::worst_slack -min] < $::env(GORSE_HOLD_MARGIN)
-    || [::mode_setup_slack $setup_modes] < 0.0} {
+# LATER ROUNDS
+# Each round repairs what the routing of the one before left: slew and
+# capacitance, hold, and setup while a sign-off mode misses. Nets that a
+# round made were sized on placement estimates, and their routes take part
+# of it back. The rounds stop when nothing misses, after the sixth at most.
+# Hold short of its margin alone starts no round: in r20 a round for that
+# changed two cells and left hold where it was.
+proc ::repair_left {setup_modes} {
+  return [expr {[::electrical_violations] > 0 || [sta::worst_slack -min] < 0.0
+                || [::mode_setup_slack $setup_modes] < 0.0}]
+}
+for {set round 2} {$round <= 6 && [::repair_left $setup_modes]} {incr round} {
   set start [clock seconds]
-  ::route_repair_round 2 $::env(GORSE_HOLD_MARGIN) -setup_modes $setup_modes -antennas 0
-  write_db $::env(RESULTS_DIR)/5_3_route_repair_2.odb
-  ::extract_round $::env(RESULTS_DIR)/5_3_route_repair_2.odb $setup_modes
-  ::report_round_time 2 $start
+  set setup [expr {[::mode_setup_slack $setup_modes] < 0.0}]
+  ::route_repair_round $round $::env(GORSE_HOLD_MARGIN) -setup_modes $setup_modes -setup $setup -antennas 0
+  write_db $::env(RESULTS_DIR)/5_3_route_repair_$round.odb
+  ::extract_round $::env(RESULTS_DIR)/5_3_route_repair_$round.odb $setup_modes
+  ::report_round_time $round $start
 }
 
-# THIRD ROUND
-# Only what the second round left: slew and capacitance on the nets that it
-# routed again, and hold. Setup is not sized again, since that would reroute
-# every net near its margin.
-if {[::electrical_violations] > 0 || [sta::worst_slack -min] < $::env(GORSE_HOLD_MARGIN)} {
-  set start [clock seconds]
-  ::route_repair_round 3 $::env(GORSE_HOLD_MARGIN) -setup 0 -antennas 0
-  write_db $::env(RESULTS_DIR)/5_3_route_repair_3.odb
-  ::extract_round $::env(RESULTS_DIR)/5_3_route_repair_3.odb $setup_modes
-  ::report_round_time 3 $start
-}
 # ANTENNAS
 # Repaired once, after the last round. A repair moves a few wires, so the
 # database is extracted and reported again.

@@ -14,7 +14,9 @@ the sign-off's clocks group. r18 was a clean ``make signoff`` stopped in the
 first round of its route repair; its figures are those of the first
 extraction, func and capture at slow. r19's are those after its first repair round, which
 routed the design again from scratch (flow of 1eb9192, route repair of
-76a89a7).
+76a89a7). r20 was a clean ``make signoff`` stopped by an error in the
+antenna repair after its third repair round; its figures are those after
+that round (func at slow, hold under the flow's constraints).
 
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 Run  Commit    Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow DRC   Cells      Area (mm2) Record
@@ -38,6 +40,7 @@ r16  caca723   detail route   -0.003   -0.012     n/a       not run  n/a   n/a  
 r17  a44bbcb   route repair   -11.93   -343.2     -0.28     0        n/a   115,231    2.69       r16_clock_spine.rst
 r18  5daf341   route repair   -10.18   -321.7     -0.33     0        n/a   n/a        n/a        r18_route_repair_runtime.rst
 r19  76a89a7   route repair   -20.41   -257.3     -0.12     0        n/a   n/a        n/a        r19_full_route.rst
+r20  2b18f75   route repair   -0.10    -0.63      +0.02     0        n/a   n/a        n/a        r20_placement_keepouts.rst
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 
 Cells are the synthesized count for synthesis runs and the placed count
