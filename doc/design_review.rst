@@ -150,3 +150,34 @@ C3    low      The first clocked elements after  Plan corrected: clock gates are
                gates, up to 0.75 ns ahead of     count in the port mean. Their    slack (gating checks) on the
                the port registers' mean.         enable paths keep over 3.5 ns.   next whole run
 ===== ======== ================================= ================================ =================================
+
+Routed balance review
+---------------------
+
+The route repair's first round now balances the spine's taps again on the
+extracted parasitics. The changed clock section was reviewed by a reviewer
+who had only the requirements and the plan. The derate cost between units
+at the new insertion delay, fanout and the enable budget of the port-driven
+gates were recomputed and held.
+
+===== ======== ================================= ================================ =================================
+ID    Severity Failing case                      Fix                              Covered by
+===== ======== ================================= ================================ =================================
+B1    high     The plan still named 15 output    Plan corrected: the late groups  sign-off clocks (port skew at
+               registers 0.7 to 1.1 ns after     were those of the r13 placement, slow, typical and fast) on the
+               their unit's mean. Padding at the before the unit balance. The     next whole run; r20 trial
+               tap input cannot make them        routed figure is given (every    clock report at slow
+               earlier, so the port spread       port register within 0.21 ns of
+               would exceed 0.5 ns.              the mean at slow).
+B2    medium   The 0.4 ns SRAM lead is nominal.  Plan states the derated lead and make check-layout (hold-buffer
+               With 5% derate and little shared  that the hold repair adds the    area) and sign-off hold at slow
+               clock, hold sees about 0.06 ns at rest.                            and fast on the next whole run
+               slow, so the hold repair at the
+               SRAM inputs is larger than the
+               plan said.
+B3    low      Stages of 0.13 ns cannot meet a   Plan states the tolerance of     make clock-report (SRAM lead,
+               0.4 ns lead or the latest tap     about 0.07 ns from rounding to   tap arrivals) on the next whole
+               exactly, and a late tap cannot    the nearest stage, and that a    run
+               be made earlier.                  late tap stays as it is.
+===== ======== ================================= ================================ =================================
+

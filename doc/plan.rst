@@ -293,6 +293,12 @@ the flow's tree builder works only below the spine's taps
 - Each tap is padded at its input with sg13g2_buf_4 stages until the mean
   clock arrival of its registers meets that of the latest tap, and each SRAM
   tap until its clock pins lead that arrival by 0.4 ns.
+- The tree stage does this on placement estimates. Routed, the clock wires
+  of the east band came out faster than the west's (r20: the RSSE's
+  registers 0.4 ns ahead of the intake registers at slow). The first round
+  of the route repair therefore measures every tap again on the extracted
+  parasitics and pads it at its input in the same way, with stages of about
+  0.13 ns, before it repairs the data paths (``flow/route_procs.tcl``).
 
 A sg13g2_buf_16 takes 0.10 ns at the slow corner into a short wire and 0.25
 ns into 600 um, so a 500 um hop costs about 0.2 ns. The farthest taps lie
@@ -300,7 +306,8 @@ about 2.6 mm from the pin and are reached in about 1.3 ns. The latest tap is
 the RSSE's, whose gate spreads 2,056 registers and 77 lower gates over the
 east band and adds about 1.9 ns below its tap. The insertion delay is then
 about 3.6 ns at the slow corner, and the other taps are padded to it in
-stages of 0.135 ns.
+stages of 0.135 ns. Once routed and balanced again, the registers' mean
+arrival was 3.66 ns at slow in the r20 trial.
 
 The derate of 5% early and late costs a setup path 5% of its launch clock
 and of its capture clock, less the part that they share. A path between
@@ -349,9 +356,21 @@ slow / typical / fast                       / 0.25 ns    / 0.22 ns
 SRAM clock lead, slow                       0.29 to 0.57 0.35 to 0.45
 =========================================== ============ ============
 
-Two groups stay late on the spine, the 175 registers of one RSSE gate and
-15 output registers behind a copy of a traceback gate, 0.7 to 1.1 ns after
-their unit's mean, since their own trees are deep.
+On that placement two groups stayed late on the spine, the 175 registers
+of one RSSE gate and 15 output registers behind a copy of a traceback gate,
+0.7 to 1.1 ns after their unit's mean, since their own trees are deep. The
+unit balance above was added for such groups. On the routed r20 trial,
+balanced again on the extracted parasitics, every port register lay within
+0.21 ns of the mean of all registers at slow (3.52 to 3.87 ns against
+3.66 ns).
+
+The balance adds whole stages and rounds to the nearest, so a tap lands
+within about 0.07 ns of its target, and a tap that is already late stays
+where it is. The SRAM lead is a nominal figure. Under the 5% derate an SRAM
+tap shares little more than the root with the registers that drive its
+inputs, so hold sees a lead of only about 0.06 ns at slow (0.95 x 3.56 ns
+against 1.05 x 3.16 ns), and the hold repair adds the rest. The
+hold-buffer area stays well inside its limit (2.2% in the r20 trial).
 
 The routed figures are in the run records.
 

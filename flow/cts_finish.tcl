@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/route_procs.tcl
+
 # SRAM CLOCK LEAD
 # Each SRAM takes its clock from a tap of the spine of its own, padded so
 # that its clock pins lead the mean register leaf by about 0.4 ns at the slow
@@ -26,10 +28,6 @@ proc ::distance_order {x0 y0 a b} {
   set da [expr {abs([lindex $a 1] - $x0) + abs([lindex $a 2] - $y0)}]
   set db [expr {abs([lindex $b 1] - $x0) + abs([lindex $b 2] - $y0)}]
   return [expr {$da < $db ? 1 : ($da > $db ? -1 : 0)}]
-}
-
-proc ::iterm_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 proc ::mend_long_clock_wires {leaf_pins} {
@@ -245,14 +243,6 @@ set ::clock_wire_buffers 0
 set leaf_pins [all_registers -clock clk -edge_triggered -clock_pins]
 ::mend_long_clock_wires $leaf_pins
 
-proc ::mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
 # SPINE BALANCE
 # Each register tap of the spine (cts_prepare.tcl) is padded with
 # sg13g2_buf_4 stages at its input until the mean clock arrival of the
@@ -260,53 +250,6 @@ proc ::mean_arrival {pins} {
 # its clock pins lead that by the SRAM lead. The delay of one stage is
 # measured again in every round, and the first round stays short of the full
 # count until it is.
-proc ::gate_leaves {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
-        lappend pending [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
-      } elseif {[string match sg13g2_slgcp_* $master]} {
-        lappend pending [[$inst findITerm GCLK] getNet]
-      } elseif {[[$inst getMaster] getType] ne "BLOCK"} {
-        lappend leaves [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $leaves
-}
-
-# An SRAM tap is measured at the clock pins, behind the tree builder's buffers
-proc ::sram_leaves {net} {
-  set pins {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getType] eq "BLOCK"} {
-        lappend pins [::iterm_pin $iterm]
-      } elseif {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  return $pins
-}
-
 proc ::tap_arrival {name} {
   set block [ord::get_db_block]
   if {$name in $::spine_sram_taps} {
@@ -572,7 +515,6 @@ estimate_parasitics -placement
 # route repair (route_procs.tcl): under the flow's constraints alone the
 # repair spent its moves on scan-enable paths timed at the clk period, and
 # left an ACS lane path at -0.35 ns in r17.
-source $::env(FLOW_SCRIPTS)/route_procs.tcl
 set setup_modes [::setup_modes $::env(GORSE_SETUP_MODE_SDCS)]
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch $clock_gates

@@ -493,12 +493,18 @@ proc ::buffer_clock_leaves {limit} {
 # turn (mode name to case analysis), or under the constraints as read. A
 # round with -setup 0 mends slew, capacitance and hold only.
 proc ::route_repair_round {round hold_margin args} {
-  set options [dict merge {-setup_modes {} -setup 1 -antennas 1} $args]
+  set options [dict merge {-setup_modes {} -setup 1 -antennas 1 -balance_spine 0} $args]
   set block [ord::get_db_block]
   set cells_before [::cell_snapshot $block]
   set nets_before [::net_snapshot $block]
   set extracted [::violating_pins $::env(REPORTS_DIR)/5_3_route_repair_extracted_$round.rpt]
   global_route -start_incremental
+
+  # The spine's pads go in after the incremental route has started, so that
+  # their nets are routed with the round's
+  if {[dict get $options -balance_spine]} {
+    ::balance_routed_spine 0.4 0.13
+  }
 
   # The resizer's buffer insertion needs the legalizer's grid, which
   # check_placement sets up.
@@ -648,4 +654,146 @@ proc ::repair_route_antennas {round} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_3_route_repair_antennas_$round.log
   return $antenna_rounds
+}
+
+# CLOCK LEAVES
+# Register and SRAM clock pins below a net of the tree, and their mean arrival
+proc ::iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc ::mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc ::gate_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+        lappend pending [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+      } elseif {[string match sg13g2_slgcp_* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[[$inst getMaster] getType] ne "BLOCK"} {
+        lappend leaves [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $leaves
+}
+
+# An SRAM tap is measured at the clock pins, behind the tree builder's buffers
+proc ::sram_leaves {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend pins [::iterm_pin $iterm]
+      } elseif {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# SPINE BALANCE ON THE ROUTED TREE
+# The tree stage balances the spine's taps on placement estimates. Routed,
+# the east band's clock came out earlier than the west's: in r20 the RSSE's
+# registers reached 2.9 ns at slow and u_in's 3.4 ns, and sign-off read a
+# port skew of 0.55 ns against 0.5 ns. On the extracted parasitics, each
+# register tap is padded at its input with sg13g2_buf_4 stages up to the
+# latest register tap, and each SRAM tap up to the SRAM lead ahead of it.
+proc ::balance_routed_spine {sram_lead pad_delay} {
+  set block [ord::get_db_block]
+  set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+  if {![info exists ::route_pads]} {
+    set ::route_pads 0
+  }
+  set register_taps [dict create]
+  set sram_taps [dict create]
+  foreach net [$block getNets] {
+    if {![regexp {^clock_spine_tap_[0-9]+_clk$} [$net getName]]} {
+      continue
+    }
+    set srams [::sram_leaves $net]
+    if {[llength $srams]} {
+      dict set sram_taps $net [::mean_arrival $srams]
+    } else {
+      dict set register_taps $net [::mean_arrival [::gate_leaves $net]]
+    }
+  }
+  if {![dict size $register_taps]} {
+    error "no register tap of the clock spine found"
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $register_taps]]
+  set padded 0
+  set stages 0
+  foreach {taps target} [list $register_taps $latest $sram_taps [expr {$latest - $sram_lead}]] {
+    dict for {net arrival} $taps {
+      set count [expr {int(($target - $arrival) / $pad_delay + 0.5)}]
+      if {$count <= 0} {
+        continue
+      }
+      set tap [$net getFirstOutput]
+      set tap_input [[$tap getInst] findITerm A]
+      lassign [$tap getAvgXY] found x y
+      set feed [$tap_input getNet]
+      $tap_input disconnect
+      for {set index 1} {$index <= $count} {incr index} {
+        set pad [odb::dbInst_create $block $pad_master "clock_route_pad_[incr ::route_pads]"]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set pad_net [odb::dbNet_create $block "clock_route_pad_${::route_pads}_clk"]
+        $pad_net setSigType CLOCK
+        [$pad findITerm A] connect $feed
+        [$pad findITerm X] connect $pad_net
+        set feed $pad_net
+      }
+      $tap_input connect $feed
+      incr padded
+      incr stages $count
+    }
+  }
+  # Only the pads move in legalization, so the routing around them stays
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_route_pad_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The new nets get placement estimates and every other net the last
+  # extraction again. Without that the next repair stopped on EST-0104.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ROUTE_EXTRACT_SPEF)_$corner.spef
+  }
+  puts [format "Routed spine balance: latest register tap %.3f ns, %d of %d taps padded with %d stages" \
+    $latest $padded [expr {[dict size $register_taps] + [dict size $sram_taps]}] $stages]
 }

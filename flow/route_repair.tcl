@@ -41,10 +41,12 @@ set start [clock seconds]
 ::report_round_time extraction $start
 
 # FIRST ROUND
-# Repair aims 20 ps above the hold margin, which the rerouted nets took back
-# in the first routed trial.
+# The spine's taps are balanced again on the extracted parasitics, with
+# sg13g2_buf_4 stages of about 0.13 ns at slow, and the round then repairs
+# what the new clock arrivals change. Repair aims 20 ps above the hold
+# margin, which the rerouted nets took back in the first routed trial.
 set start [clock seconds]
-::route_repair_round 1 [expr {$::env(GORSE_HOLD_MARGIN) + 0.02}] -setup_modes $setup_modes -antennas 0
+::route_repair_round 1 [expr {$::env(GORSE_HOLD_MARGIN) + 0.02}] -setup_modes $setup_modes -antennas 0 -balance_spine 1
 write_db $::env(RESULTS_DIR)/5_3_route_repair_1.odb
 ::extract_round $::env(RESULTS_DIR)/5_3_route_repair_1.odb $setup_modes
 ::report_round_time 1 $start

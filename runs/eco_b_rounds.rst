@@ -57,6 +57,37 @@ uncertainty was covered by that margin, one transition was over 0.8 ns, and
 the setup figure before the round is a scan enable path of the flow's
 constraints. Two buffers went in and 88 cells were resized.
 
+Trial on the r20 base
+---------------------
+
+The ECO ran with 6 threads on r20's database after the trials' fourth
+round and antenna repair (``runs/r20_placement_keepouts.rst``), so this is
+a trial on a base that no clean run made. Its three rounds took 80 minutes
+on a loaded machine.
+
+=================================== ==================
+Figure                              r20 trial base
+=================================== ==================
+Hold buffers, before / after        2.22% / 2.22%
+Setup WNS at slow, before / after   +0.083 / +0.100 ns
+Setup WNS at fast, before / after   +3.435 / +3.435 ns
+Hold WNS at slow, before / after    +0.050 / +0.050 ns
+Hold WNS at fast, before / after    -0.004 / -0.004 ns
+Transitions over 0.8 ns, before     116
+Transitions over 0.8 ns, after      1
+Cells added, resized, moved         14, 3, 1
+Share of instances changed          0.02%
+=================================== ==================
+
+Two misses stay. The output port ``stat_error`` reads 1.06 ns at slow: its
+register sits in u_in, the port on the east edge, and the port buffer
+(``output14335``, sg13g2_buf_4) stands beside the register and drives
+0.47 pF across the die. The base passes it under 1.2 ns, and no round of
+the ECO buffered that net. One hold endpoint stays at -0.004 ns at fast,
+which the rounds' hold repair left alone in all three rounds. Both are
+for the base's scripts: the port buffers belong at their pins, and the
+base's hold margin is to be met at fast as well as at slow.
+
 Sign-off of round 1
 -------------------
 

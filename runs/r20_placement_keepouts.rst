@@ -109,3 +109,63 @@ flow's constraints. The changes that followed:
   +0.013 to +0.016 ns.
 - The antenna repair keeps overflow for the detailed router
   (``repair_antennas -allow_congestion``), as the rounds do.
+
+Sign-off groups on the trial database
+-------------------------------------
+
+The trial's database after the fourth round and its antenna repair (38
+diodes) was filled and given GDS by the flow's finish stage, outside the
+flow, and judged by ``signoff run`` with ``--only`` and ``-D flow=`` on a
+folder holding it. This is not a clean run and its verdict is not a
+sign-off, but it shows what the next clean run has left:
+
+============ ============================================================
+Group        Result on the trial database
+============ ============================================================
+slack        pass: setup +0.083 ns at slow (func, capture), hold
+             +0.016 ns at fast, shift +25.2 ns
+clocks       fail: port skew at slow 0.552 ns (limit 0.5), u_in's
+             registers at 3.609 ns against a mean of 3.057 ns; typical
+             0.301 ns, fast 0.185 ns; clock slew at typical 120.1 ps
+electrical   pass: no slew, capacitance or fanout violation (largest
+             clock fanout 8)
+rtl          pass on the routed netlist (799 of 42,515 points rest on
+             random cycles)
+grid         pass
+power        pass
+ir           pass
+============ ============================================================
+
+Equiv, structure, crossings, placement, macros, routing, antenna,
+parasitics, corners, sdc, constrained and exceptions passed as well.
+The ``slack``, ``electrical``, ``clocks`` and ``rtl`` groups each asked for
+their pending rows to be removed, since nothing fails under them.
+
+Spine balance on the routed tree
+--------------------------------
+
+Port skew at slow failed on the trial database because the routed clock
+reached the big east and middle units earlier than the small west taps.
+Measured on the extracted parasitics (late arrival at slow), the RSSE's tap
+stood at 3.15 ns, the solver's at 3.19 ns and u_in's at 3.59 ns, while
+the tree stage had balanced them within 0.14 ns on placement estimates. A
+fifth trial round first padded every tap again on the extracted parasitics
+(``::balance_routed_spine``: 46 of 47 taps, 135 stages of sg13g2_buf_4, to
+the latest register tap at 3.81 ns), then repaired and routed as usual
+(175 cells, 291 nets, 37 minutes on the loaded machine). ``make
+clock-report`` at slow, before and after:
+
+================================= ================= =================
+Figure at slow                    Trial database    After the balance
+================================= ================= =================
+Mean arrival, every clk register  3.057 ns          3.661 ns
+Port registers                    2.995 to 3.609 ns 3.517 to 3.870 ns
+Latest port register from mean    0.552 ns          0.209 ns
+SRAM clock lead                   -0.01 to 0.34 ns  0.32 to 0.45 ns
+Setup, func and capture           +0.083 ns         +0.049 ns
+Hold (flow's constraints)         +0.016 ns         +0.011 ns
+================================= ================= =================
+
+The first round of the route repair now does this balance (commit of this
+record). Typical and fast were not measured after the balance, and no
+sign-off group ran on this database.

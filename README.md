@@ -8,14 +8,15 @@ returns max-log soft bits exactly 3,200 core cycles after the last sample.
 It is implemented flat as `gorse_eq` in IHP SG13G2 at 117 MHz with twelve
 SRAM macros.
 
-![Routed layout of gorse_eq, run r17](doc/layout.png)
+![Routed layout of gorse_eq, r20 trial database](doc/layout.png)
 
-Routed layout of run r17 before its route repair, 2,991 x 1,508 um, one
-colour per unit. The RSSE (magenta), held in the east band during global
-placement, fills it with the traceback (red) inside it; the estimator (cyan)
-sits in the north-west lane by u_pinv, the solver (green) around the west
-burst-buffer pair and the FIR engine (yellow) along the south and in the
-middle. The picture is made by `make picture`.
+Routed layout of the r20 trial database (r20's routing with further repair
+rounds outside the flow), 2,991 x 1,508 um, one colour per unit. The RSSE
+(magenta), held in the east band during global placement and out of the
+SRAMs' keep-outs there, fills the band with the traceback (red) inside it;
+the estimator (cyan) sits in the north-west lane by u_pinv, the solver
+(green) around the west burst-buffer pair and the FIR engine (yellow) along
+the south and in the middle. The picture is made by `make picture`.
 
 ## Targets and results
 
@@ -26,7 +27,9 @@ judged with the sources of commit 21cb29b, whose RTL is the frozen RTL of
 c024b81. The last column marks where later runs differ: r14 (the flow of
 commit dc846af, timing groups only) and r17 (the flow of commit a44bbcb with
 the new synthesis, placement fence and clock spine; routed, its route repair
-not finished, sign-off's clocks group only).
+not finished, sign-off's clocks group only). "r20 trial" is r20's database
+after further repair rounds outside the flow, judged by the sign-off groups
+other than DRC (`runs/r20_placement_keepouts.rst`); it is not a clean run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -39,12 +42,12 @@ not finished, sign-off's clocks group only).
 | Outline | about 2:1, west to east | 2,990.88 x 1,508.22 um die, core 2.00:1 | r12, `make check-layout` |
 | Starting utilization | 53% | 53.3% at floorplan, 61.6% routed | r12, `make check-layout` |
 | Placed setup, func, slow | within 5% of the period (-0.43 ns) | -0.016 ns, TNS -0.11 ns | r11 and r13 flow logs, ideal clocks |
-| Setup at slow, func and capture | 117 MHz (8.547 ns) | WNS -0.086 ns, TNS -0.34 ns, 9 endpoints | r12 sign-off; r14 -0.074 ns, 4 endpoints |
+| Setup at slow, func and capture | 117 MHz (8.547 ns) | WNS -0.086 ns, TNS -0.34 ns, 9 endpoints | r12 sign-off; r14 -0.074 ns, 4 endpoints; r20 trial +0.083 ns |
 | Setup at typical and fast, shift | met | +1.90 ns, +3.00 ns, shift +24.9 ns | r12 sign-off |
-| Hold, all modes | no violation | met, worst +0.056 ns (fast) | r12 sign-off |
-| Max transition, capacitance | 1.2 ns, Liberty limits | met | r12 sign-off; r14 8 pins, 1 SRAM output |
-| Clock slew at typical | 150 ps | 238.5 ps on 19 pins of one leaf | r12 sign-off; r14 met; r17 153.3 ps on 2 pins |
-| Port skew | 0.5 ns | 0.83 ns at slow, 0.50 ns at typical | r12 sign-off; r14 0.64 ns at slow; r17 met, 0.46 / 0.29 / 0.21 ns at slow / typical / fast |
+| Hold, all modes | no violation | met, worst +0.056 ns (fast) | r12 sign-off; r20 trial +0.016 ns (fast) |
+| Max transition, capacitance | 1.2 ns, Liberty limits | met | r12 sign-off; r14 8 pins, 1 SRAM output; r20 trial met |
+| Clock slew at typical | 150 ps | 238.5 ps on 19 pins of one leaf | r12 sign-off; r14 met; r17 153.3 ps on 2 pins; r20 trial 120.1 ps |
+| Port skew | 0.5 ns | 0.83 ns at slow, 0.50 ns at typical | r12 sign-off; r14 0.64 ns at slow; r17 met, 0.46 / 0.29 / 0.21 ns at slow / typical / fast; r20 trial 0.55 / 0.30 / 0.19 ns |
 | Hold buffers | within 8% of cell area | 2.69% (3,218 cells) | r12, `make check-layout`; r17 before its repair 1.86% |
 | Static IR drop | 3% per rail | 0.15% VDD, 0.12% VSS at 37.1 mW | r12 sign-off, sources at a 150 um chip TopMetal2 pitch |
 | DRC, LVS | clean | DRC 0 in the main and six extra decks, LVS clean | r12 sign-off, `make check-wells` (r11) |
@@ -54,16 +57,27 @@ not finished, sign-off's clocks group only).
 
 Nothing is signed off: `signoff` has not given SIGNOFF PASS. The last whole
 sign-off ran on r12, whose figures fill the table above; every item that
-fails stands in `signoff/pending` with its figure. Run r18, a clean
-`make signoff SIGNOFF_FLAGS=--record` of commit 5daf341, was stopped in the
-first round of its route repair: the incremental routes of that round were
-not converging (`runs/r18_route_repair_runtime.rst`). The incremental global
-route now runs without congestion iterations (commit 1eb9192), and the
-first round, which changes thousands of nets, routes the whole design again
-from scratch (commits 6fd06e1, 76a89a7). In run r19 that route converged in
-56 minutes, but detoured ACS lane 5 beside u_md0's pins again, to -20.4 ns
-(`runs/r19_full_route.rst`). The cause is a placement hot spot in the pin
-channel of u_md0 and u_dec0, which the next runs address at placement.
+fails stands in `signoff/pending` with its figure. Run r20, a clean
+`make signoff SIGNOFF_FLAGS=--record` of commit 2b18f75, stopped with an
+error in the antenna repair of its route repair stage, after three rounds,
+so no GDS or sign-off came of it (`runs/r20_placement_keepouts.rst`). Its
+placement fix holds the east band's cells out of the SRAM keep-outs, which
+removed the detours beside u_md0 that r17 to r19 had (first extraction at
+slow -0.73 ns instead of -10.2 ns). Its rounds converged, but each routed
+0.1 to 0.2 ns short of what it had sized, and it ended at -0.10 ns in func
+and capture at slow.
+
+Trials on r20's database, outside the flow, found the causes: pin swaps
+that the extraction did not confirm, and an antenna repair that could not
+leave overflow to the detailed router. Sized without swaps, a fourth round
+met setup by 0.083 ns. The sign-off groups other than DRC, run on that
+trial database after its antenna repair and the flow's finish stage,
+passed except for port skew at slow (0.552 ns against 0.5 ns); the SRAM
+keep-outs, the clock fanout split and the new rounds thus close setup,
+clock slew, fanout and the proof against the RTL on that database. The
+route repair now also balances the spine's taps again on the extracted
+parasitics, which the tree stage balances on placement estimates only.
+The next clean run is the first to carry these fixes.
 
 The RTL was frozen at c024b81. Two registers that carry no information were
 removed after it (commit c8e62b4, the proof against the RTL gave the reason),
@@ -97,7 +111,7 @@ Closed:
   the SRAMs as black boxes; `make check-wells` runs the kit's N-well rules
   around each of them with the macros' own layout and finds nothing (r11).
 - Equivalence, crossings, structure, antennas, routing, grid, macros, IR
-  drop, power and LVS pass (r12).
+  drop, power and LVS pass (r12, and again on the r20 trial database).
 - Hand-off views: `make handoff` writes GDS, abstract LEF, netlist, SPEF,
   the SDC of each mode and Liberty models per corner (`doc/integration.rst`).
 - Own checks: floorplan and chains (CI), u_pinv reset paths (CI), layout
@@ -106,43 +120,34 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- Setup: r12 misses by 0.086 ns on 9 endpoints at slow. The route repair
-  now sizes setup in the func and capture modes and met setup by 0.013 ns on
-  a trial on r14's routed database. No run of the current flow has a
-  repaired setup figure. At the first extraction one ACS lane beside u_md0's
-  pins reads -10 to -12 ns on nets detoured to 0.14 to 0.25 pF (r17, r18),
-  and after r19's first round, routed from scratch, -20.4 ns.
-- Clock slew at typical: 153.3 ps on two clock pins of r17 against 150 ps,
-  on leaves that reach registers 250 to 650 um from their buffer. The route
-  repair now buffers such leaves (commit 5daf341). After r19's first
-  round, which routed the clock nets again from scratch, sign-off read
-  294 ps on six RSSE registers and port skew 0.559 ns at slow (limit
-  0.5 ns), so a full route must keep the clock wires.
-- Clock tree fanout: sixteen tree buffers drive more than the library's 8
-  loads (up to 16, r19), which the sign-off's electrical group fails.
-- SRAM clock lead: 0.08 to 0.43 ns once routed (r17), against about 0.4 ns.
-- Proof against the RTL: passes on the synthesized netlist of the new
-  synthesis, not yet run on a routed netlist of it (the row stays until then).
-- No whole sign-off has run since r12. On the current flow the rtl and
-  layout groups have not been judged, and slack, clocks and electrical only
-  on r19's database after its first repair round.
-
+- No clean run has passed sign-off. r20's own route repair ended at
+  -0.10 ns setup at slow; its fixes (commit cc459a1 and later) have been
+  judged only on trials on r20's database.
+- Port skew at slow: 0.552 ns on the r20 trial database against 0.5 ns,
+  u_in's registers 0.55 ns after the mean register arrival, because the
+  routed clock reached the east band's units earlier than the west's. The
+  route repair's spine balance on extracted parasitics addresses it: on a
+  further trial round it brought the latest port register to 0.21 ns from
+  the mean at slow (typical and fast not measured).
+- SRAM clock lead: -0.01 to 0.34 ns on the r20 trial database at slow
+  (`make clock-report`), against about 0.4 ns, and 0.32 to 0.45 ns after
+  the trial round with the routed spine balance.
+- DRC has not finished on the current flow: its run on the r20 trial GDS
+  was stopped unfinished.
 - The second stepping (`gorse_eq_b`, `make eco-b`, `signoff/gorse_eq_b.toml`):
-  its ECO rounds ran on r12 and r14-based trials only
-  (`runs/eco_b_rounds.rst`); its whole sign-off has not run. Its rounds now
-  judge setup in the func and capture modes (commit f543164).
+  on the r20 trial base its ECO met setup and transitions but for one
+  output port, `stat_error`, whose port buffer stands beside its register
+  in the west and drives 0.47 pF across the die to the east edge (1.06 ns
+  at slow against 0.8 ns), and hold at fast stays at -0.004 ns on one
+  endpoint (`runs/eco_b_rounds.rst`). Its whole sign-off has not run.
 - Mutant survivors: three of 30 and three of 20 survive, and each changes
   nothing at the ports (the reasons are in `runs/r11_solver_tree.rst`).
 - The reset check runs on the RTL as converted to plain Verilog by Yosys,
   since Icarus 13 cannot parse parts of the RTL.
-- Run time: with 14 threads the flow reaches a routed database in about 55
-  minutes. The route repair is the open part: its first round did not
-  converge in 2 hours when routed incrementally (r18), and takes 56 minutes
-  when routed from scratch (r19), which brings back the detours. A clean
-  `make signoff` of both levels does not yet fit in eight hours.
-- Placement hot spot: every full route (r17, r18, r19) detours the nets of
-  ACS lane 5 and of the RSSE's u_md0 and u_dec0 interfaces beside those
-  SRAMs' pins (0.14 to 0.25 pF on nets whose pins lie within 100 um).
+- Run time: with 14 threads r20 reached a routed database in 72 minutes,
+  and its three repair rounds took 16, 14 and 11 minutes. A whole sign-off
+  took 2 h 13 min in r12, so a clean `make signoff` of both levels needs
+  about five hours.
 
 ## Tools
 
