@@ -86,7 +86,8 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Global placement is not timing driven, to keep the stage within the time of
 # continuous integration. Setup is repaired after detailed placement instead.
 # The RSSE and traceback are fenced to the east band for global placement
-# only (place_fences.tcl).
+# only (place_fences.tcl). The port buffers are then moved to their pins
+# (port_buffers.tcl).
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_fences.tcl

@@ -13,3 +13,4 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 puts "Unit fences and keep-out blockages removed"
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl

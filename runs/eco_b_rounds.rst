@@ -85,8 +85,11 @@ register sits in u_in, the port on the east edge, and the port buffer
 0.47 pF across the die. The base passes it under 1.2 ns, and no round of
 the ECO buffered that net. One hold endpoint stays at -0.004 ns at fast,
 which the rounds' hold repair left alone in all three rounds. Both are
-for the base's scripts: the port buffers belong at their pins, and the
-base's hold margin is to be met at fast as well as at slow.
+for the base's scripts. The port buffers are now moved to their pins after
+global placement (``flow/port_buffers.tcl``): on the placement of that
+commit, repair then put four repeaters before the stat_error buffer, and
+its port read 0.16 ns on placement estimates. The base's hold margin is to
+be met at fast as well as at slow.
 
 Sign-off of round 1
 -------------------

@@ -166,6 +166,7 @@ Setup, func and capture           +0.083 ns         +0.049 ns
 Hold (flow's constraints)         +0.016 ns         +0.011 ns
 ================================= ================= =================
 
-The first round of the route repair now does this balance (commit of this
-record). Typical and fast were not measured after the balance, and no
-sign-off group ran on this database.
+At fast, after the balance, the port registers arrived 1.53 to 1.66 ns
+against a mean of 1.61 ns over all registers. The first round of the route
+repair now does this balance (commit 1bb30ce). Typical was not measured
+after the balance, and no sign-off group ran on this database.

@@ -128,7 +128,7 @@ Open (also in `signoff/pending`):
   routed clock reached the east band's units earlier than the west's. The
   route repair's spine balance on extracted parasitics addresses it: on a
   further trial round it brought the latest port register to 0.21 ns from
-  the mean at slow (typical and fast not measured).
+  the mean at slow and 0.08 ns at fast (typical not measured).
 - SRAM clock lead: -0.01 to 0.34 ns on the r20 trial database at slow
   (`make clock-report`), against about 0.4 ns, and 0.32 to 0.45 ns after
   the trial round with the routed spine balance.
@@ -136,10 +136,12 @@ Open (also in `signoff/pending`):
   was stopped unfinished.
 - The second stepping (`gorse_eq_b`, `make eco-b`, `signoff/gorse_eq_b.toml`):
   on the r20 trial base its ECO met setup and transitions but for one
-  output port, `stat_error`, whose port buffer stands beside its register
-  in the west and drives 0.47 pF across the die to the east edge (1.06 ns
+  output port, `stat_error`, whose port buffer stood beside its register
+  in the west and drove 0.47 pF across the die to the east edge (1.06 ns
   at slow against 0.8 ns), and hold at fast stays at -0.004 ns on one
-  endpoint (`runs/eco_b_rounds.rst`). Its whole sign-off has not run.
+  endpoint (`runs/eco_b_rounds.rst`). Port buffers are now moved to their
+  pins after global placement, judged at placement only (0.16 ns at that
+  port on placement estimates). Its whole sign-off has not run.
 - Mutant survivors: three of 30 and three of 20 survive, and each changes
   nothing at the ports (the reasons are in `runs/r11_solver_tree.rst`).
 - The reset check runs on the RTL as converted to plain Verilog by Yosys,
