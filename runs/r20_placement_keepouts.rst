@@ -138,6 +138,12 @@ ir           pass
 
 Equiv, structure, crossings, placement, macros, routing, antenna,
 parasitics, corners, sdc, constrained and exceptions passed as well.
+
+DRC ran on the GDS of the finish stage but was stopped unfinished: the
+main deck's two parts and extra decks 1, 2, 3 and 5 had finished with no
+marker, extra decks 0 and 4 had not, and the wells deck had written 260
+markers, the same count as r09's NW.b1 markers inside u_filt0 and u_filt1,
+which sign-off had not yet judged.
 The ``slack``, ``electrical``, ``clocks`` and ``rtl`` groups each asked for
 their pending rows to be removed, since nothing fails under them.
 
