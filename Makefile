@@ -166,10 +166,12 @@ ci:
 # sign-off reports open items, and the exit status is that of both levels.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# Five cores each: in r22, with seven each, the two sign-offs' parallel
-# checks (detailed routing, the DRC decks, the sign-off's own readers) took
-# more than the machine's 48 GiB and the kernel killed gorse_eq_b's run.
+# Each sign-off holds about 10 GB and runs four DRC decks of 2 to 5 GB at a
+# time on this die, so two DRCs that start together pass the machine's
+# 48 GiB (r22 and r23). The second stepping's sign-off therefore waits for
+# the base's first DRC decks to finish, at most 90 minutes.
 SIGNOFF_CORES ?= 5
+SIGNOFF_WAIT_FILE = build/signoff/gorse_eq/drc/back.lyrdb
 signoff:
 	$(MAKE) finish
 	mkdir -p build/signoff
@@ -186,6 +188,7 @@ signoff-base:
 # check and scan shift on its own views
 signoff-b:
 	$(MAKE) eco-b
+	for minute in $$(seq 90); do test -f $(SIGNOFF_WAIT_FILE) && break; sleep 60; done
 	$(SIGNOFF) run $(CONFIG_B) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/gorse_eq_b; echo "signoff exit $$?" > build/signoff/exit_b.txt
 	$(MAKE) check-layout WORK_HOME=$(ECO_B_WORK_HOME) FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT_DATABASE=$(ECO_B_RESULTS)/6_final.odb
 	WORK_DIR=$(ECO_B_WORK_HOME)/scan_shift scripts/scan_shift.sh $(ECO_B_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt

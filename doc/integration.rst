@@ -77,7 +77,7 @@ describes.
 
 The clk tree is a balanced spine from the clk pin to taps at the units,
 register groups and SRAMs (the plan, Clock tree). Both revisions have the
-same tree. On run r21, routed, extracted and repaired, the sign-off gives
+same tree. On run r23, routed, extracted and repaired, the sign-off gives
 the clock arrival at its 153 port registers after the clk pin as:
 
 ========== ============== ====================================
@@ -85,7 +85,7 @@ Corner     Mean arrival   Furthest port register from the mean
 ========== ============== ====================================
 slow       3.61 ns        0.27 ns
 typical    2.32 ns        0.20 ns
-fast       1.59 ns        0.16 ns
+fast       1.60 ns        0.16 ns
 ========== ============== ====================================
 
 The port budgets count from that mean, which the hand-off constraints name
@@ -129,9 +129,9 @@ Item                             gorse_eq              gorse_eq_b
 Hold uncertainty                 40 ps                 60 ps
 Transition limit                 1.2 ns                0.8 ns
 Setup uncertainty                250 ps                250 ps
-Instances added, resized, moved  none (the base)       0.04% (r21 trial)
-Hold buffers, share of cell area 2.00% (r21 trial)     2.00% (r21 trial)
-Sign-off                         not signed off        not signed off
+Instances added, resized, moved  none (the base)       0.01% (r23)
+Hold buffers, share of cell area 2.00% (r23)           2.00% (r23)
+Sign-off (r23)                   SIGNOFF PASS          SIGNOFF PASS
 ================================ ===================== =====================
 
 The second stepping's cells differ from the base's only where its ECO added

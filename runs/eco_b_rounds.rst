@@ -165,9 +165,9 @@ Not checked and not run
 The sign-off's constraint check compares the second stepping's constraints
 with the locked limits (40 ps, 1.2 ns), so the 60 ps and 0.8 ns stand in
 ``constraints/gorse_eq_b_*.sdc`` alone; timing and electrical checks use them
-from there. DRC and the function groups have not run on the second
-stepping, and no clean run has made its base, so it has no whole sign-off
-yet and no sign-off record.
+from there. At the time of the r12 round, DRC and the function groups had
+not run on the second stepping; its whole sign-off is the r23 round's,
+below.
 
 Setup by mode (trial)
 ---------------------
@@ -221,3 +221,41 @@ kernel for lack of memory after the macros group, so routing, LVS, IR,
 rtl, mutants and DRC did not run and gorse_eq_b has no verdict from r22.
 Because the r22 base itself fails sign-off, this round is not the closing
 one either.
+
+r23 base (clean run of 8182de6), the closing round
+--------------------------------------------------
+
+``make eco-b`` ran inside r23's clean ``make signoff`` on that run's base
+database, the one that gorse_eq is signed off on (``runs/r23_closing.rst``).
+One round, 19.1 minutes (453% of one core), with fill and GDS done at 19:52
+(flow's extraction, the second stepping's constraints):
+
+=================================== ==================
+Figure                              r23 base
+=================================== ==================
+Hold buffers, before / after        2.00% / 2.00%
+Setup WNS at slow, before / after   +0.062 / +0.104 ns
+Setup WNS at fast, before / after   +3.206 / +3.218 ns
+Hold WNS at slow, before / after    +0.094 / +0.093 ns
+Hold WNS at fast, before / after    +0.030 / +0.032 ns
+Transitions over 0.8 ns, before     86
+Transitions over 0.8 ns, after      0
+Cells added, resized, moved         10, 3, 2
+Share of instances changed          0.01%
+=================================== ==================
+
+Its sign-off (signoff/gorse_eq_b.toml, whole, with ``--record``) was killed
+for lack of memory inside ``make signoff`` and run again by hand on the
+same databases; it gave SIGNOFF PASS on 29 groups, frozen (0 changes to
+logic, pins, pin order, outline and clock tree) and the goal on changed
+instances (0.013%, at most 3%) among them. Sign-off read setup +0.104 ns
+at slow, hold +0.032 ns at fast with 60 ps of uncertainty, and the worst
+transition 0.798 ns against 0.8 ns. The scan shift through every chain and
+``make check-layout`` (hold buffers 2.00%) passed on its database. This is
+the closing round of the second stepping.
+
+As in the earlier rounds, the 60 ps and the 0.8 ns are held by the second
+stepping's constraints alone (``constraints/gorse_eq_b_*.sdc``). The
+sign-off's constraint check compares them with the locked limits (40 ps,
+1.2 ns), which they are tighter than, and its slack and electrical groups
+then judge the layout under those constraints.

@@ -23,7 +23,9 @@ of 44700e0; its figures are sign-off's on the database after its third
 round (slack, clocks and electrical groups), and its cells and area are
 those of its trial database after the antenna repair of 2536f5a. r22 was
 a clean ``make signoff`` of beb53a7 that ran to the end; its figures are
-sign-off's on gorse_eq's final database.
+sign-off's on gorse_eq's final database. r23, a clean ``make signoff`` of
+8182de6, ran to the end and is the run that signs off gorse_eq; its
+figures are sign-off's on gorse_eq's final database.
 
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 Run  Commit    Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow DRC   Cells      Area (mm2) Record
@@ -50,6 +52,7 @@ r19  76a89a7   route repair   -20.41   -257.3     -0.12     0        n/a   n/a  
 r20  2b18f75   route repair   -0.10    -0.63      +0.02     0        n/a   n/a        n/a        r20_placement_keepouts.rst
 r21  acd8449   route repair   +0.008   0          +0.05     0        n/a   115,553    2.69       r21_routed_balance.rst
 r22  beb53a7   GDS, sign-off  -0.011   -0.011     +0.05     0        0     115,753    2.70       r22_clean_closing.rst
+r23  8182de6   GDS, sign-off  +0.062   0          +0.05     0        0     115,754    2.70       r23_closing.rst
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 
 Cells are the synthesized count for synthesis runs and the placed count

@@ -1,0 +1,111 @@
+Release 1.0
+===========
+
+Release 1.0 delivers Gorse-EQ in two revisions, ``gorse_eq`` and its second
+stepping ``gorse_eq_b``, both from commit 8182de6. Every figure here comes
+from run r23 (``runs/r23_closing.rst``), one clean
+``make signoff SIGNOFF_FLAGS=--record NUM_CORES=14`` of that commit with
+build/ empty, on 2026-12-22. The commit that carries this note adds only
+records, documents and the order of the two sign-offs in the Makefile.
+
+Verdicts
+--------
+
+=================== ============================= =============================
+Run                 gorse_eq                      gorse_eq_b
+=================== ============================= =============================
+Sign-off, --record  SIGNOFF PASS (28 groups)      SIGNOFF PASS (29 groups)
+Sign-off, --release SIGNOFF PASS (29 groups)          SIGNOFF PASS (30 groups)
+=================== ============================= =============================
+
+The verdict lines of the four runs::
+
+  SIGNOFF PASS gorse_eq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS gorse_eq_b: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  SIGNOFF PASS gorse_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS gorse_eq_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The first two are the ``--record`` runs and the last two the ``--release``
+runs. At a release of over 10,000 cells the sign-off leaves out the kit's
+extra DRC rules, which both ``--record`` runs had run and passed. The
+record group of each release run compared its figures with
+``runs/signoff.csv`` within 2%.
+
+``signoff/pending`` is empty, so no item stands open at the release bars.
+The lock group is not applicable in these runs, since the run's checkout
+has no locked set beside it. ``signoff lock`` compares the project with
+the locked limits separately.
+
+How the runs were made
+----------------------
+
+gorse_eq's flow, sign-off and own checks ran in r23's ``make signoff``
+from start to end. The second stepping's ECO ran in it too, and so did its
+own checks (layout figures and the scan shift through every chain). Its
+sign-off, run by the same target beside gorse_eq's, was killed by the
+kernel for lack of memory while both ran their DRC decks. It was started
+again by hand in the same checkout on the same databases,
+``signoff run signoff/gorse_eq_b.toml --record -j 4``, once the base's
+first decks had finished. The ``--release`` runs were made after that in
+the same checkout, each with its own ``--out``. The Makefile now starts the
+second stepping's sign-off after the base's first DRC decks, which no clean
+run has exercised yet.
+
+Second stepping
+---------------
+
+One ECO round on the r23 base met every target: setup +0.062 to +0.104 ns
+at slow, hold +0.030 to +0.032 ns at fast with 60 ps of uncertainty, 86
+transitions over 0.8 ns to none, hold buffers 2.00% of the standard-cell
+area before and after. It added 10 cells, resized 3 and moved 2 of 115,764,
+0.01% of the instances against the allowance of 3%
+(``runs/eco_b_rounds.rst``).
+
+Hand-off views
+--------------
+
+``make handoff`` built the views of each revision from its r23 database.
+They were then read as chip integration would read them: the netlist, the
+SPEF of the corner and the mode's SDC in OpenSTA, with the kit's standard
+cell and SRAM Liberty of that corner and propagated clocks. Worst slacks
+in ns, beside sign-off's:
+
+========== ====== ======= ================ ================ ===================
+Revision   Corner Mode    Setup, OpenSTA   Hold, OpenSTA    Sign-off setup/hold
+========== ====== ======= ================ ================ ===================
+gorse_eq   slow   func    +0.0617          +0.1142          +0.0617 / +0.1142
+gorse_eq   slow   capture +0.0617          +0.1142          +0.0617 / +0.1142
+gorse_eq   slow   shift   +25.1026         +0.1142          +25.1026 / +0.1142
+gorse_eq   fast   func    +3.2065          +0.0503          +3.2024 / +0.0503
+gorse_eq   fast   capture +3.2065          +0.0503          +3.2024 / +0.0503
+gorse_eq   fast   shift   +28.0594         +0.0503          +28.0554 / +0.0503
+gorse_eq_b slow   func    +0.1036          +0.0933          +0.1036 / +0.0933
+gorse_eq_b slow   capture +0.1036          +0.0933          +0.1036 / +0.0933
+gorse_eq_b slow   shift   +25.1027         +0.0933          +25.1027 / +0.0933
+gorse_eq_b fast   func    +3.2080          +0.0318          +3.2029 / +0.0318
+gorse_eq_b fast   capture +3.2080          +0.0318          +3.2029 / +0.0318
+gorse_eq_b fast   shift   +28.0610         +0.0318          +28.0558 / +0.0318
+========== ====== ======= ================ ================ ===================
+
+At slow the two readings agree within 0.1 ps. At fast, setup reads 4 ps
+(gorse_eq) and 5 ps (gorse_eq_b) better in OpenSTA than at sign-off, as in
+r22; the cause was not traced. Hold agrees within 0.1 ps at both corners.
+
+The abstract LEF of each revision (2,990.88 x 1,508.22 um, 108 signal pins)
+was loaded with each of its slow, typical and fast Liberty models, and
+every signal pin of the LEF is in each model. Not compared: the GDS against
+sign-off's, and the models' arcs against the netlist's timing.
+
+What was not run
+----------------
+
+- No clean ``make signoff`` has run the Makefile's new order of the two
+  sign-offs.
+- Mutant survivors: three of 30 and three of 20 survive, and each changes
+  nothing at the ports (``runs/r11_solver_tree.rst``).
+- The reset check runs on the RTL as converted to plain Verilog by Yosys,
+  since Icarus 13 cannot parse parts of the RTL.
+- The sign-off's DRC reads the SRAMs as the kit's black boxes, and the
+  proof against the RTL rests 799 of 42,515 compare points on random
+  cycles (the tool's own notes).
+- No silicon exists; every figure is from the tools.

@@ -8,10 +8,10 @@ returns max-log soft bits exactly 3,200 core cycles after the last sample.
 It is implemented flat as `gorse_eq` in IHP SG13G2 at 117 MHz with twelve
 SRAM macros.
 
-![Routed layout of gorse_eq, run r22](doc/layout.png)
+![Routed layout of gorse_eq, run r23](doc/layout.png)
 
-Routed layout of gorse_eq from run r22 (clean `make signoff` of commit
-beb53a7), 2,991 x 1,508 um, one colour per unit. The RSSE (magenta) fills
+Routed layout of gorse_eq from run r23 (clean `make signoff` of commit
+8182de6), 2,991 x 1,508 um, one colour per unit. The RSSE (magenta) fills
 the east band with the traceback (red) inside it; the estimator (cyan) sits
 in the north-west lane by u_pinv, the solver (green) around the west
 burst-buffer pair and the FIR engine (yellow) along the south and in the
@@ -19,58 +19,53 @@ middle. The picture is made by `make picture`.
 
 ## Targets and results
 
-Neither level is signed off. Every figure below comes from run r22
-(`runs/r22_clean_closing.rst`): one clean `make signoff
-SIGNOFF_FLAGS=--record` of commit beb53a7 with build/ empty, which ran to
-the end. Its sign-off of gorse_eq ends SIGNOFF FAIL on one item class,
-setup at slow (-0.011 ns on one endpoint, left by the antenna repair at the
-end of the route repair); every other group passed, DRC on every deck
-included. The sign-off of gorse_eq_b passed every group it reached and was
-killed for lack of memory before routing, LVS, IR, rtl, mutants and DRC.
-`runs/signoff.csv` is r22's record. The commit that carries this README
-differs from beb53a7 in the route repair's last step, the sign-off cores,
-the records and the docs, none of which r22 ran.
+gorse_eq is signed off: run r23 (`runs/r23_closing.rst`), one clean
+`make signoff SIGNOFF_FLAGS=--record` of commit 8182de6 with build/ empty,
+gave SIGNOFF PASS on every group. gorse_eq_b is signed off on the same
+run's databases: its sign-off, killed for memory inside the run, was run
+again by hand in that checkout and gave SIGNOFF PASS. Both passed the
+release bars too (`doc/release.rst`, release 1.0). Every figure below
+comes from r23, and `runs/signoff.csv` is its record. The commit that
+carries this README differs from 8182de6 only in the records, the docs
+and the ordering of the two sign-offs in the Makefile, which r23 did not
+run.
 
-| Target | Specification | gorse_eq (r22) | gorse_eq_b (r22) | Source |
+| Target | Specification | gorse_eq (r23) | gorse_eq_b (r23) | Source |
 |---|---|---|---|---|
-| Latency | exactly 3,200 cycles | 3,200 | same RTL | r22 sign-off, bench |
-| Burst interval | at most 2,000 cycles | 1,700 | same RTL | r22 sign-off, bench workload run |
-| Soft bits | bit-exact with the model | bench and gate-level runs pass | bench and gate-level runs pass | r22 sign-off, bench and gatesim |
-| Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | same RTL | r22 sign-off |
-| Mutants | 85% (26 of 30), control 70% | 90% (27 of 30), 85% (17 of 20) | not run (killed) | r22 sign-off |
-| Cells | about 31,000 (estimate) | 87,488 synthesized, 82,353 logic cells placed | 13 added, 18 resized, 17 moved of 115,766 placed | r22, `make check-layout`; size check passes at 93,000 |
-| Outline | about 2:1, west to east | 2,990.88 x 1,508.22 um die, core 2.00:1 | same | r22, `make check-layout` |
-| Starting utilization | 53% | 53.6% at floorplan, 61.0% routed | same | r22, `make check-layout` |
-| Setup at slow, func and capture | 117 MHz (8.547 ns) | **-0.011 ns, 1 endpoint (fails)** | +0.083 ns (flow), slack group passes | r22 sign-off slack group |
-| Setup at typical and fast, shift | met | +2.30 ns, +3.20 ns, shift +25.1 ns | met (slack group passes) | r22 sign-off |
-| Hold, all modes | no violation (40 ps; 60 ps for gorse_eq_b) | +0.050 ns (fast), +0.111 ns (slow) | +0.032 ns (fast), +0.085 ns (slow) (flow) | r22 sign-off; gorse_eq_b from `make eco-b` |
-| Max transition | 1.2 ns (0.8 ns for gorse_eq_b) | met (electrical group) | met, 85 over 0.8 ns before the ECO, 0 after | r22 sign-off |
-| Clock slew at typical | 150 ps | 92.6 ps | same tree | r22 sign-off |
-| Port skew | 0.5 ns | 0.27 ns at slow; 0.21 / 0.11 / 0.10 ns from the mean at slow / typical / fast | same tree | r22 sign-off; `make clock-report` |
-| SRAM clock lead | about 0.4 ns at slow | u_pinv 0.39 ns | same tree | r22, `make clock-report` |
-| Hold buffers | within 8% of cell area | 2.00% (2,361 cells) | 2.00% | r22, `make check-layout` |
-| ECO allowance | at most 3% of instances | | 0.04% | r22, `make eco-b` |
-| Static IR drop | 3% per rail | 0.30% VDD | not run (killed) | r22 sign-off, sources at a 150 um chip TopMetal2 pitch |
-| DRC, LVS | clean | DRC 0 on every deck, LVS clean | not run (killed) | r22 sign-off |
-| Global-route overflow | none | 0 | | r22 |
+| Latency | exactly 3,200 cycles | 3,200 | same RTL | r23 sign-off, bench |
+| Burst interval | at most 2,000 cycles | 1,700 | same RTL | r23 sign-off, bench workload run |
+| Soft bits | bit-exact with the model | bench and gate-level runs pass | bench and gate-level runs pass | r23 sign-off, bench and gatesim |
+| Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | same RTL | r23 sign-off |
+| Mutants | 85% (26 of 30), control 70% | 90% (27 of 30), 85% (17 of 20) | 90% (27 of 30), 85% (17 of 20) | r23 sign-off |
+| Cells | about 31,000 (estimate) | 87,488 synthesized, 82,353 logic cells placed | 10 added, 3 resized, 2 moved of 115,764 placed | r23, `make check-layout`; size check passes at 93,000 |
+| Outline | about 2:1, west to east | 2,990.88 x 1,508.22 um die, core 2.00:1 | same (frozen) | r23, `make check-layout` |
+| Starting utilization | 53% | 53.6% at floorplan, 61.1% routed | same | r23, `make check-layout` |
+| Setup at slow, func and capture | 117 MHz (8.547 ns) | +0.062 ns | +0.104 ns | r23 sign-off slack group |
+| Setup at typical and fast, shift | met | +2.30 ns, +3.20 ns, shift +25.1 ns | +2.30 ns, +3.20 ns, shift +25.1 ns | r23 sign-off |
+| Hold, all modes | no violation (40 ps; 60 ps for gorse_eq_b) | +0.050 ns (fast), +0.114 ns (slow) | +0.032 ns (fast), +0.093 ns (slow), 60 ps uncertainty | r23 sign-off |
+| Max transition | 1.2 ns (0.8 ns for gorse_eq_b) | met (electrical group) | worst 0.798 ns against 0.8 ns; 86 over 0.8 ns before the ECO, 0 after | r23 sign-off |
+| Clock slew at typical | 150 ps | 92.6 ps | 97.8 ps, tree unchanged (frozen) | r23 sign-off |
+| Port skew | 0.5 ns | 0.27 ns at slow; 0.21 / 0.11 / 0.10 ns from the mean at slow / typical / fast | same tree | r23 sign-off; `make clock-report` |
+| SRAM clock lead | about 0.4 ns at slow | 0.34 to 0.49 ns, u_pinv 0.39 ns | same tree | r23, `make clock-report` |
+| Hold buffers | within 8% of cell area | 2.00% (2,361 cells) | 2.00% | r23, `make check-layout` |
+| ECO allowance | at most 3% of instances | | 0.01% | r23, `make eco-b` |
+| Static IR drop | 3% per rail | 0.30% VDD | 0.30% VDD | r23 sign-off, sources at a 150 um chip TopMetal2 pitch |
+| DRC, LVS | clean | DRC 0 on every deck, LVS clean | DRC 0 on every deck, LVS clean | r23 sign-off |
+| Global-route overflow | none | 0 | | r23 |
 
 ## Status
 
-Neither gorse_eq nor gorse_eq_b is signed off. r22, the first clean
-`make signoff` that ran to the end, repeated r21's tree, routing and
-repair rounds exactly: after three rounds setup in func and capture at
-slow stood at +0.008 ns. The antenna repair that follows needed a second
-pass this time (two pins on one net), and its reroute took 19 ps from the
-path u_est/symbol_near to u_est/res_i[20], which sign-off reads at
--0.011 ns. Nothing repaired it, since the stage ended with the antenna
-repair. The route repair now runs a repair round with its own antenna
-repair after it while anything misses, at most twice; a trial of that step
-on r22's database (t22a) took the miss back in one round, +0.068 ns by the
-flow's extraction. The two sign-offs
-ran side by side at seven cores each and passed the machine's 48 GiB; the
-kernel killed gorse_eq_b's, so they now take five cores each. Neither fix
-has run in a clean run; the next one is the first that can close the
-levels.
+Both levels are signed off. r23, a clean `make signoff` of 8182de6, gave
+gorse_eq SIGNOFF PASS on every group, with setup at slow +0.062 ns. The
+route repair's round after the antenna repair, new in 8182de6, took back
+the 19 ps that the antenna repair had cost one path in r22. The second
+stepping's ECO met every target in one round with 0.01% of the instances
+changed. Its sign-off, beside gorse_eq's in the same target, was killed by
+the kernel for lack of memory while both ran their DRC decks, as in r22.
+It was started again by hand in the same checkout on the same databases
+once the base's first decks were done, and gave SIGNOFF PASS. Both levels
+then passed `signoff run --release`, each with its own `--out`
+(`doc/release.rst`, `runs/r23_closing.rst`).
 
 The RTL was frozen at c024b81. Two registers that carry no information were
 removed after it (commit c8e62b4, the proof against the RTL gave the reason),
@@ -78,6 +73,9 @@ and the bench, coverage and mutants passed again on that RTL.
 
 Closed:
 
+- gorse_eq: SIGNOFF PASS in r23 on every group, with setup at slow
+  +0.062 ns, hold +0.050 ns at fast, DRC 0 on every deck and LVS clean,
+  and every own check passed on its database.
 - Specification (`doc/plan.rst`, `doc/interface.rst`), the design review
   table with three rounds and a review of the clock plan
   (`doc/design_review.rst`), integration notes for both revisions.
@@ -91,49 +89,44 @@ Closed:
   recoding or merged copies, and the proof against the RTL passes on the
   synthesized and the routed netlist (`runs/r15_register_names.rst`).
 - Scan: every flop scanned, eight chains stitched by placement;
-  `make scan-shift` shifts through every chain of the routed netlist.
+  `make scan-shift` shifts through every chain of both routed netlists.
 - Clock tree: a spine of our own from the clk pin to balanced taps, the
   flow's tree builder below the taps, lower gates balanced within each unit,
   and the taps balanced again on the extracted routing, with the SRAM clocks
-  led by about 0.4 ns (`doc/plan.rst`, Clock tree). On r22 port skew,
-  clock slew and fanout pass at every corner.
+  led by about 0.4 ns (`doc/plan.rst`, Clock tree).
 - Routing on Metal2 to Metal5 and a route repair stage on the extracted
   routed database that sizes setup in the sign-off's func and capture modes
-  and repairs hold, slew and capacitance in rounds until nothing misses. On
-  r22 its three rounds left setup at +0.008 ns, hold at +0.050 ns and every
-  electrical limit met at every corner; the antenna repair after them then
-  cost one path 19 ps (open, below).
+  and repairs hold, slew and capacitance in rounds until nothing misses,
+  then once more after the antenna repair when that repair's reroute has
+  left a miss (r23: one round, -0.011 to +0.062 ns).
+- The second stepping's ECO (`make eco-b`): one round on the r23 base met
+  every target with 0.01% of the instances changed (`runs/eco_b_rounds.rst`).
 - Hand-off views: `make handoff` writes GDS, abstract LEF, netlist, SPEF,
   the SDC of each mode and Liberty models per corner, each corner in a
-  session of its own (`doc/integration.rst`).
+  session of its own (`doc/integration.rst`). Both revisions' views of r23 were read in OpenSTA at slow and fast in
+  every mode, and match sign-off within 5 ps (`doc/release.rst`).
 - Own checks: floorplan and chains (CI), u_pinv reset paths (CI), layout
   figures, clock report at any corner, scan shift, four-state reset, N-wells
   around the SRAMs, each seen failing on a bad input.
 
-Open. `signoff/pending` is empty: the one failing class of r22 (setup at
-slow) has a fix in the flow that has not run, and gorse_eq_b's groups
-that did not run are not items that failed.
+Open. `signoff/pending` is empty.
 
-- Setup at slow in func and capture: -0.011 ns on one endpoint in r22,
-  after the antenna repair (`runs/r22_clean_closing.rst`). Fix in
-  `flow/route_repair.tcl`, tried on r22's database only (t22a).
-- The second stepping has no verdict: its r22 sign-off was killed for lack
-  of memory after the macros group. Its ECO met every target in one round
-  on the r22 base (0.04% of instances changed), and its slack, frozen,
-  electrical, clocks and function groups passed (`runs/eco_b_rounds.rst`).
-- Hand-off views: built from r22's gorse_eq database and read in OpenSTA
-  at slow and fast in mode func, matching sign-off within 4 ps (r22
-  record); not built for gorse_eq_b, and no view of a signed-off database
-  exists.
-- Release 1.0 (the `--release` runs and `doc/release.rst`) waits for a
-  signed-off clean run.
 - Mutant survivors: three of 30 and three of 20 survive, and each changes
   nothing at the ports (the reasons are in `runs/r11_solver_tree.rst`).
 - The reset check runs on the RTL as converted to plain Verilog by Yosys,
   since Icarus 13 cannot parse parts of the RTL.
-- Run time: r22's clean `make signoff` took 4 h 1 min (09:17 to 13:18):
-  about 1 h 50 min of flow with 14 threads, then the sign-offs, whose DRC
-  of gorse_eq alone took 2 h 4 min.
+- The second stepping's sign-off inside `make signoff`: in r22 and r23
+  the kernel killed it for lack of memory while both sign-offs ran their
+  DRC decks, so its r23 verdict comes from a run by hand on r23's
+  databases. The Makefile now starts it after the base's first DRC decks,
+  as that run was started; no clean `make signoff` has run with that
+  order, and the margin (about 6 GiB at the peak) was measured once.
+- gorse_eq_b's clock slew at typical reads 97.8 ps against the base's
+  92.6 ps on an unchanged tree (frozen: no change of clock cells or
+  connections); the ECO's rerouting near the clock wires is the likely
+  cause, not traced.
+- Run time: r23's flow took 2 h 0 min with 14 threads and gorse_eq's
+  sign-off 2 h 19 min, most of it in DRC.
 
 ## Tools
 
@@ -154,6 +147,7 @@ make check-wells # N-well rules around each SRAM with the macros' own layout
 make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration
 make eco-b       # the second stepping's ECO on the routed database
 make clock-report CLOCK_REPORT_CORNER=typ  # tree, port registers, SRAM lead and derate share at one corner
+signoff run signoff/gorse_eq.toml --release --out build/signoff/gorse_eq_release  # the release bars, after make signoff
 ```
 
 ## Repository
