@@ -103,8 +103,9 @@ Closed:
   every target with 0.01% of the instances changed (`runs/eco_b_rounds.rst`).
 - Hand-off views: `make handoff` writes GDS, abstract LEF, netlist, SPEF,
   the SDC of each mode and Liberty models per corner, each corner in a
-  session of its own (`doc/integration.rst`). Both revisions' views of r23 were read in OpenSTA at slow and fast in
-  every mode, and match sign-off within 5 ps (`doc/release.rst`).
+  session of its own (`doc/integration.rst`). Both revisions' views of
+  r23 were read in OpenSTA at slow and fast in every mode, and match
+  sign-off within 5 ps (`doc/release.rst`).
 - Own checks: floorplan and chains (CI), u_pinv reset paths (CI), layout
   figures, clock report at any corner, scan shift, four-state reset, N-wells
   around the SRAMs, each seen failing on a bad input.
