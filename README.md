@@ -32,9 +32,13 @@ sizes the clock buffers to their loads, shares the spine's hops and pads,
 and leaves the balance of gated branches to the project's own scripts
 (`doc/plan.rst`, Clock tree and Power). On the tree stage it reads 28.4 mW
 against release 1.0's 39.7 mW on the same placement, with the workload's
-activity and placement parasitics (`runs/r24_clock_power.rst`, trial t10). The goal of
-32.0 mW stands in both sign-off configurations and in `signoff/pending`
-until the closing run of release 1.1.
+activity and placement parasitics (`runs/r24_clock_power.rst`, trial t10).
+Run r25, a clean `make signoff SIGNOFF_FLAGS=--record` of 60b5fef, routed
+it with setup +0.072 ns at slow and hold +0.051 ns at fast in the
+sign-off's timing reports, but its flow alone took 4 h 35 min and the run
+was stopped before either sign-off's verdict (`runs/r25_routed_tree.rst`).
+The goal of 32.0 mW stands in both sign-off configurations and in
+`signoff/pending` until the closing run of release 1.1.
 
 | Target | Specification | gorse_eq (r23) | gorse_eq_b (r23) | Source |
 |---|---|---|---|---|
@@ -58,7 +62,7 @@ until the closing run of release 1.1.
 | Static IR drop | 3% per rail | 0.30% VDD | 0.30% VDD | r23 sign-off, sources at a 150 um chip TopMetal2 pitch |
 | DRC, LVS | clean | DRC 0 on every deck, LVS clean | DRC 0 on every deck, LVS clean | r23 sign-off |
 | Global-route overflow | none | 0 | | r23 |
-| Power, workload at typical | release 1.1: at most 32.0 mW | 40.1 mW (release 1.0); release 1.1 tree 28.4 mW at the tree stage, not signed off | same tree as the base | r23 sign-off power group; r24 `make tree-power` |
+| Power, workload at typical | release 1.1: at most 32.0 mW | 40.1 mW (release 1.0); release 1.1 tree 28.6 mW routed (r25, 60b5fef), not signed off | same tree as the base | r23 sign-off power group; r25 sign-off's `power/instances.tsv` by `make power-roles` |
 
 ## Status
 
@@ -77,8 +81,9 @@ and SRAM placement. At r23 the clock buffers and pads took 54% of the
 power: every buffer of the tree was a sg13g2_buf_16, every spine tap had a
 chain of its own, and every tap was padded on its own. The tree of this
 commit reads 28.4 mW at the tree stage against 39.7 mW for release 1.0's on
-the same placement (r24). Its routed sign-off, the second stepping's ECO on
-it and release 1.1 have not run.
+the same placement (r24). r25 routed it and met setup and hold in the
+sign-off's timing reports. Its sign-off verdicts, the second stepping's
+sign-off on it and release 1.1 are not in.
 
 The RTL was frozen at c024b81. Two registers that carry no information were
 removed after it (commit c8e62b4, the proof against the RTL gave the reason),
@@ -125,12 +130,15 @@ Closed:
 
 Open. `signoff/pending` lists the power goal of both levels.
 
-- Release 1.1: the closing run, a clean `make signoff SIGNOFF_FLAGS=--record`
-  of one commit with build/ empty, has not run on the new tree, so power,
-  timing and the rest are not signed off for it. r24 judged the tree at
-  the tree stage only; one trial (t8) was routed as far as detailed
-  routing with no overflow, and its route repair and sign-off did not run
-  (`runs/r24_clock_power.rst`).
+- Release 1.1: no clean `make signoff` of the new tree has reached both
+  verdicts, so power, timing and the rest are not signed off for it. r25
+  (60b5fef) routed it and its timing reports met setup and hold at every
+  corner, but the run was stopped after the flow's 4 h 35 min, inside
+  gorse_eq's sign-off. Its route repair took 144 min in five rounds and
+  two antenna passes, against 45 min for r21's three rounds, because each
+  round routes the whole block again in detail and the routed tap balance
+  padded 193 stages against 99 in r23 (`runs/r25_routed_tree.rst`). A
+  closing run needs that repair shortened first.
 - Mutant survivors: three of 30 and three of 20 survive, and each changes
   nothing at the ports (the reasons are in `runs/r11_solver_tree.rst`).
 - The reset check runs on the RTL as converted to plain Verilog by Yosys,
@@ -147,7 +155,9 @@ Open. `signoff/pending` lists the power goal of both levels.
   connections); the ECO's rerouting near the clock wires is the likely
   cause, not traced.
 - Run time: r23's flow took 2 h 0 min with 14 threads and gorse_eq's
-  sign-off 2 h 19 min, most of it in DRC. The flow now runs with 14
+  sign-off 2 h 19 min, most of it in DRC. r25's flow took 4 h 35 min on
+  the machine it ran on, of which placement, with r23's netlist and
+  result, took 34 min against 23 min in r21. The flow now runs with 14
   threads by default (`flow/config.mk`), the count of every recorded run
   since r20, since results repeat exactly only at a fixed count.
 
