@@ -64,16 +64,16 @@ set_input_delay {*}$core_clock -max $core_input_ns [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 
 # RESETS
-# Each reset asserts asynchronously and is released through a synchronizer
-# in every domain that it reaches, so its paths are bounded by the period of
-# the receiving clock and have no hold check.
+# Each reset is sampled by a synchronizer in every domain that it reaches, or
+# asserts asynchronously there and is released through one, so its paths are
+# bounded by the period of the receiving clock and have no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n reaches the ring node and the core ends of its crossings
+# ring_rst_n clears the ring node, and the core samples the node's reset
 set_max_delay $ring_clk_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports ring_rst_n]
-# rst_n reaches the ring ends of the crossings
+# The ring samples rst_n to refuse pinv writes while the core is in reset
 set_max_delay $ring_clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
 
 # CLOCK CROSSINGS

@@ -7,7 +7,7 @@ set ring_scan_ns 10.0
 
 # Shift mode: reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
-# Scan muxes select the chain and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan muxes and the clock
+# gates' test enables are timed against its 10 ns budget
 
 source constraints/gorse_eq_common.sdc

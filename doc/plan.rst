@@ -66,23 +66,24 @@ Burst schedule
 Cycle 0 is the edge that accepts the burst's last sample. The schedule is
 fixed, so the latency does not depend on the modulation.
 
-=============== ===================== ============================================
-Cycles (N = 2)  N = 1                 Work
-=============== ===================== ============================================
-1 to 299        same                  estimator, modulation decision, residuals
-300 to 1,699    same                  whitening (GMSK), prefilters, commit at 1,699
-1,700 to 2,430  same                  FIR, both halves interleaved
-2,100 to 2,600  1,762 to 2,750        RSSE, both halves
-2,600 to 2,900  2,750 to 3,050        traceback, soft bits into u_filt
-3,200 on        same                  29 (GMSK) or 87 (8PSK) beats
-=============== ===================== ============================================
+============== ============== ============== ============== =============================================
+N = 1          N = 2          N = 3          N = 4          Work
+============== ============== ============== ============== =============================================
+1 to 299       1 to 299       1 to 299       1 to 299       estimator, modulation decision, residuals
+300 to 1,699   300 to 1,699   300 to 1,699   300 to 1,699   whitening (GMSK), prefilters, commit at 1,699
+1,700 to 2,430 1,700 to 2,430 1,700 to 2,430 1,700 to 2,430 FIR, both halves interleaved
+1,762 to 2,750 2,100 to 2,600 2,222 to 2,600 2,344 to 2,600 RSSE, both halves
+2,750 to 3,050 2,600 to 2,900 2,600 to 2,900 2,600 to 2,900 traceback, soft bits into u_filt
+3,200 on       3,200 on       3,200 on       3,200 on       29 (GMSK) or 87 (8PSK) beats
+============== ============== ============== ============== =============================================
 
-A trellis step of both halves takes S = ceil(16/N) cycles, and each half has
-61 steps (58 data and 3 tail symbols), so the RSSE takes 61 S cycles (488 at
-N = 2). It starts 61 S + 12 cycles before the traceback. The FIR engine
-produces a pair of filtered samples about every 12 cycles from cycle 1,712,
-and the RSSE consumes a pair every S cycles from its start, so the filter
-always leads.
+A trellis step of both halves takes S = ceil(16/N) cycles (16, 8, 6 and 4),
+and each half has 61 steps (58 data and 3 tail symbols), so the RSSE takes
+61 S cycles. It starts 61 S + 12 cycles before the traceback, which
+``eq_sched`` derives from N. The FIR engine produces a pair of filtered
+samples about every 12 cycles from cycle 1,712, and the RSSE consumes a pair
+every S cycles from its start. The filter therefore leads at every N, by at
+least 148 cycles at the last step (N = 2).
 
 The front stage (estimator and solver) holds a burst for 1,700 cycles, which
 sets the admission interval. A new burst is admitted when the front stage is
@@ -253,7 +254,9 @@ capture     1          0        8.547 ns  38.462 ns
 shift       1          1        40 ns     40 ns
 ==========  =========  =======  ========  ========
 
-Setup uncertainty is 250 ps and hold uncertainty 40 ps. Setup and hold are
+Shift mode's constraints leave ``scan_en`` free, so that its paths to the
+scan muxes and the clock gates' test enables are timed against its 10 ns
+budget. Setup uncertainty is 250 ps and hold uncertainty 40 ps. Setup and hold are
 signed off in every mode at the slow corner (1.08 V, 125 C) and the fast
 corner (1.32 V, -40 C), with 5% on-chip variation. Setup binds at the slow
 corner. The maximum transition on core nets is 1.2 ns, and the SRAM inputs
@@ -297,15 +300,19 @@ the flow's tree builder works only below the spine's taps
   an early group is padded at its entry.
 - The taps are padded until the mean clock arrival of each tap's registers
   meets that of the latest tap, and each SRAM tap until its clock pins lead
-  that arrival by 0.4 ns. A pad is a sg13g2_buf_1 stage of about 0.11 ns at
-  slow. Stages that every tap below a hop needs are put once at that hop's
-  input, not once at each tap.
+  that arrival by 0.4 ns. A pad is a sg13g2_buf_1 stage. Its delay at slow
+  is taken as 0.15 ns for the first round of pads (``GORSE_CLOCK_PAD_DELAY``)
+  and measured again after every round, as the mean gain of the padded taps
+  per stage. Stages that every tap below a hop needs are put once at that
+  hop's input, not once at each tap.
 - The tree stage does this on placement estimates. Routed, the clock wires
   of the east band came out faster than the west's (r20: the RSSE's
   registers 0.4 ns ahead of the intake registers at slow). The first round
   of the route repair therefore measures every tap again on the extracted
   parasitics and pads it at its input in the same way, before it repairs the
-  data paths (``flow/route_procs.tcl``).
+  data paths (``flow/route_procs.tcl``). The stage delay that it divides by
+  is measured on the same parasitics, as the mean delay from the input of a
+  tree-stage pad to the input of its load.
 
 Up to release 1.0 every buffer of the tree was a sg13g2_buf_16, each tap
 had a chain of its own, and the taps were padded one by one with
@@ -390,8 +397,8 @@ balanced again on the extracted parasitics, every port register lay within
 3.66 ns).
 
 The balance adds whole stages and rounds to the nearest, so a tap lands
-within about 0.07 ns of its target, and a tap that is already late stays
-where it is. The SRAM lead is a nominal figure. Under the 5% derate an SRAM
+within about half a stage of its target, and a tap that is already late
+stays where it is. The SRAM lead is a nominal figure. Under the 5% derate an SRAM
 tap shares little more than the root with the registers that drive its
 inputs, so hold sees a lead of only about 0.06 ns at slow (0.95 x 3.56 ns
 against 1.05 x 3.16 ns), and the hold repair adds the rest. The
@@ -428,14 +435,36 @@ by a toggle synchronizer), status back into the ring the same way, the
 pseudo-inverse write request and its grant, and each reset into both
 domains. Each is bounded by a maximum delay of one destination period.
 
+Each reset reaches the other domain as sampled data, never as an
+asynchronous clear of that domain's crossing flops, so no event there can
+pulse between clock edges:
+
+- The core samples the ring node's own reset, which lasts at least one
+  ``ring_clk`` cycle however short the pulse on ``ring_rst_n``. From the
+  second edge that sees it, a pending pseudo-inverse request is cancelled
+  and admission is held, and from the fourth the core's copy of CTRL and the
+  core ends of the crossings are cleared. The wait of four cycles before a
+  request is decided covers a request toggle, cleared by the same reset,
+  that arrives a cycle ahead of it.
+- The ring samples ``rst_n`` and the core's own reset. While either shows
+  the core in reset, a pseudo-inverse write frame is refused at once, and
+  the ring sends CTRL again when the core comes back. A core reset clears
+  no crossing flop. The request logic keeps running in reset, so a request
+  that the core decided before its reset still returns its outcome, and one
+  that it sees in reset is refused. Status copies stop while the core is in
+  reset.
+- The words that a domain loads (CTRL as last sent, the request's address
+  and data, the status word and the grant) have no reset and change only
+  with their toggles.
+
 Both resets are sampled by ``clk`` in the core, so every core register
 clears on a clock edge. The core reset follows its synchronizer by two more
 cycles, in which ``u_pinv`` is closed. An asynchronous reset at the register
 that drives the macro's address or enable would change the pin inside the
 macro's hold window (0.85 to 1.06 ns at the slow corner) and can disturb the
 stored words, which a core reset must keep. ``make pinv-reset`` holds the
-netlist to this rule. In the ring domain both resets assert asynchronously,
-since the ring node has no memory.
+netlist to this rule. In the ring domain ``ring_rst_n`` asserts
+asynchronously, since the ring node has no memory.
 
 Every flop is scanned. Chains 0 to 6 hold ``clk`` flops and chain 7 the
 ``ring_clk`` flops, so no chain changes clock, and no chain ends on a

@@ -604,7 +604,8 @@ detailed_placement
 check_placement -verbose
 
 # The flow's own figures include scan-enable paths at the clk period, which
-# no mode times, so setup is also reported in each repaired mode
+# sign-off times only at the shift period, so setup is also reported in each
+# repaired mode
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

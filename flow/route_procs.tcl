@@ -554,7 +554,7 @@ proc ::route_repair_round {round hold_margin args} {
   # The spine's pads go in after the incremental route has started, so that
   # their nets are routed with the round's
   if {[dict get $options -balance_spine]} {
-    ::balance_routed_spine 0.4 $::env(GORSE_CLOCK_PAD_DELAY)
+    ::balance_routed_spine 0.4
   }
 
   # The resizer's buffer insertion needs the legalizer's grid, which
@@ -855,8 +855,39 @@ proc ::sram_leaves {net} {
 # port skew of 0.55 ns against 0.5 ns. On the extracted parasitics, each
 # register tap is padded at its input with GORSE_CLOCK_PAD stages up to the
 # latest register tap, and each SRAM tap up to the SRAM lead ahead of it.
-proc ::balance_routed_spine {sram_lead pad_delay} {
+# The delay of one stage is that of the tree stage's pads on the same
+# parasitics.
+proc ::routed_pad_delay {} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_spine_pad_* [$inst getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1} {
+      continue
+    }
+    set entry [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set total [expr {$total + [get_property [::iterm_pin [lindex $sinks 0]] arrival_max_rise] - $entry}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no spine pad with a single load to measure"
+  }
+  set delay [expr {$total / $count}]
+  puts [format "Pad stage on the extracted parasitics: %.3f ns, mean of %d pads" $delay $count]
+  return $delay
+}
+
+proc ::balance_routed_spine {sram_lead} {
   set block [ord::get_db_block]
+  set pad_delay [::routed_pad_delay]
   set pad_master [[ord::get_db] findMaster $::env(GORSE_CLOCK_PAD)]
   if {![info exists ::route_pads]} {
     set ::route_pads 0

@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 
 # SIGN-OFF MODES FOR SETUP
 # The flow's constraints leave scan_en and test_mode free and time scan
-# enable at the clk period, which sign-off never does (r14). Setup is
+# enable at the clk period, where sign-off times it only in shift, at 40 ns
+# (r14). Setup is
 # repaired in the func and capture modes, hold, slew and capacitance under
 # the flow's constraints, which cover the hold of every mode.
 set setup_modes [::setup_modes $::env(GORSE_SETUP_MODE_SDCS)]
@@ -42,7 +43,7 @@ set start [clock seconds]
 
 # FIRST ROUND
 # The spine's taps are balanced again on the extracted parasitics, with
-# pad stages of GORSE_CLOCK_PAD_DELAY at slow, and the round then repairs
+# the pad stage's delay measured on them, and the round then repairs
 # what the new clock arrivals change. Repair aims 20 ps above the hold
 # margin, which the rerouted nets took back in the first routed trial.
 set start [clock seconds]

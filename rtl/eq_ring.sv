@@ -2,8 +2,7 @@
 module eq_ring (
     // RING CLOCK DOMAIN
     input  logic        ring_clk,
-    input  logic        ring_rst_n,             // node and registers
-    input  logic        ring_cross_rst_n,       // ring ends of the crossings, also held by a core reset
+    input  logic        ring_rst_n,             // node, registers and the ring ends of the crossings
     input  logic        ring_in_data,
     input  logic        ring_in_frame,
     output logic        ring_out_data,
@@ -12,7 +11,10 @@ module eq_ring (
     // CORE CLOCK DOMAIN
     input  logic        clk,
     input  logic        clk_hold,               // gated, loads the held words
-    input  logic        core_cross_rst_n,       // core ends of the crossings, also held by a ring reset
+    input  logic        rst_n,                  // core reset pin, sampled by the ring
+    input  logic        core_rst_n,
+    input  logic        core_cross_rst_n,       // CTRL copy and status timer, also held by a ring reset
+    input  logic        pinv_cross_rst_n,       // pinv request, answer and status toggle: ring reset only
     input  logic        core_reset_warn,        // the core resets in two cycles
     input  logic        ring_reset_warn,        // the core ends of the crossings reset in two cycles
     output logic        hold_enable,
@@ -45,10 +47,13 @@ module eq_ring (
     logic [10:0] write_address;
     logic [31:0] write_data;
     logic [31:0] ctrl;
+    logic [31:0] ctrl_held;                     // CTRL as last sent to the core
     logic [25:0] status;
     logic [1:0]  flags;                         // written, refused
     logic        pending;
     logic        core_up;
+    logic        core_pin_up;
+    logic        core_reset_up;
     logic        ctrl_toggle;
     logic        ctrl_sent;
     logic        request_toggle;
@@ -176,6 +181,7 @@ module eq_ring (
             if (flags_write) begin
                 flags <= flags & ~write_data[1:0];
             end
+            // The core answers every request that it has seen, in reset too
             if (answer_event) begin
                 pending <= 1'b0;
                 if (answer_granted) begin
@@ -183,9 +189,6 @@ module eq_ring (
                 end else begin
                     flags[0] <= 1'b1;
                 end
-            end else if (pending && !core_up) begin
-                pending <= 1'b0;
-                flags[0] <= 1'b1;
             end
             if (pinv_write && !request_send) begin
                 flags[0] <= 1'b1;
@@ -204,17 +207,20 @@ module eq_ring (
     end
 
     // RING ENDS OF THE CROSSINGS
-    // CTRL goes to the core once after both domains leave reset and again on every write
-    always_ff @(posedge ring_clk or negedge ring_cross_rst_n) begin
-        if (!ring_cross_rst_n) begin
+    // Only the ring reset clears them. A core reset reaches the ring as sampled data, so
+    // that no event toggles between ring_clk edges and an answer that the core has sent
+    // before its reset still arrives. CTRL goes to the core on every write and again
+    // whenever the core comes out of reset.
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             ctrl_toggle <= 1'b0;
             ctrl_sent <= 1'b0;
             request_toggle <= 1'b0;
             status_seen <= 1'b0;
             answer_seen <= 1'b0;
         end else begin
-            ctrl_sent <= 1'b1;
-            if (ctrl_write || !ctrl_sent) begin
+            ctrl_sent <= core_up;
+            if (ctrl_write || (core_up && !ctrl_sent)) begin
                 ctrl_toggle <= ~ctrl_toggle;
             end
             if (request_send) begin
@@ -225,30 +231,50 @@ module eq_ring (
         end
     end
 
+    // The word that the core loads has no reset, so a ring reset never changes it while
+    // the core may be loading it
+    always_ff @(posedge ring_clk) begin
+        if (ctrl_write) begin
+            ctrl_held <= write_data;
+        end else if (core_up && !ctrl_sent) begin
+            ctrl_held <= ctrl;
+        end
+    end
+
     assign status_event = status_synced ^ status_seen;
     assign answer_event = answer_synced ^ answer_seen;
 
     eq_sync u_status_sync (
         .clk   (ring_clk),
-        .rst_n (ring_cross_rst_n),
+        .rst_n (ring_rst_n),
         .d     (status_toggle),
         .q     (status_synced)
     );
 
     eq_sync u_answer_sync (
         .clk   (ring_clk),
-        .rst_n (ring_cross_rst_n),
+        .rst_n (ring_rst_n),
         .d     (answer_toggle),
         .q     (answer_synced)
     );
 
-    // Core reset seen as data, so a write frame during a core reset is refused
-    eq_sync u_core_up_sync (
+    // Core reset seen as data, so a write frame during a core reset is refused. The pin
+    // covers a core whose clock is stopped in reset.
+    eq_sync u_core_pin_sync (
         .clk   (ring_clk),
         .rst_n (ring_rst_n),
-        .d     (ring_cross_rst_n),
-        .q     (core_up)
+        .d     (rst_n),
+        .q     (core_pin_up)
     );
+
+    eq_sync u_core_reset_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (core_rst_n),
+        .q     (core_reset_up)
+    );
+
+    assign core_up = core_pin_up & core_reset_up;
 
     // CORE ENDS OF THE CROSSINGS
     eq_sync u_ctrl_sync (
@@ -260,35 +286,43 @@ module eq_ring (
 
     eq_sync u_request_sync (
         .clk   (clk),
-        .rst_n (core_cross_rst_n),
+        .rst_n (pinv_cross_rst_n),
         .d     (request_toggle),
         .q     (request_synced)
     );
 
     assign ctrl_event = ctrl_synced ^ ctrl_seen;
     assign request_event = request_synced ^ request_seen;
-    assign status_send = status_timer == 6'd0;
+    assign status_send = core_rst_n & (status_timer == 6'd0);
 
     // A request waits four cycles before it is decided. A request toggle that a ring reset
     // cleared can arrive a cycle ahead of the reset itself, and the wait lets the reset
-    // cancel it. Admission waits for the decision.
+    // cancel it. Admission waits for the decision. A core reset does not clear the request
+    // logic: a request seen in reset is refused, and one decided before the reset is still
+    // answered.
     assign reset_warn = core_reset_warn | ring_reset_warn;
     assign request_pending = request_wait != 3'd0;
     assign request_decide = request_wait == 3'd1;
-    assign grant = ~ctrl_enable & ~estimator_slot & ~request_cancel & ~reset_warn;
+    assign grant = ~ctrl_enable & ~estimator_slot & ~request_cancel & ~reset_warn & core_rst_n;
 
     always_ff @(posedge clk or negedge core_cross_rst_n) begin
         if (!core_cross_rst_n) begin
             ctrl_seen <= 1'b0;
+            status_timer <= 6'd0;
+        end else begin
+            ctrl_seen <= ctrl_synced;
+            status_timer <= status_timer + 6'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge pinv_cross_rst_n) begin
+        if (!pinv_cross_rst_n) begin
             request_seen <= 1'b0;
             request_wait <= 3'd0;
             request_cancel <= 1'b0;
             answer_toggle <= 1'b0;
-            answer_granted <= 1'b0;
-            status_timer <= 6'd0;
             status_toggle <= 1'b0;
         end else begin
-            ctrl_seen <= ctrl_synced;
             request_seen <= request_synced;
             if (request_event) begin
                 request_wait <= 3'd4;
@@ -301,12 +335,17 @@ module eq_ring (
             end
             if (request_decide) begin
                 answer_toggle <= ~answer_toggle;
-                answer_granted <= grant;
             end
-            status_timer <= status_timer + 6'd1;
             if (status_send) begin
                 status_toggle <= ~status_toggle;
             end
+        end
+    end
+
+    // Held for the ring with the answer toggle, so no reset
+    always_ff @(posedge clk) begin
+        if (request_decide) begin
+            answer_granted <= grant;
         end
     end
 
@@ -321,8 +360,8 @@ module eq_ring (
             ctrl_enable <= CTRL_RESET[0];
             ctrl_soft_shift <= CTRL_RESET[6:4];
         end else if (ctrl_event) begin
-            ctrl_enable <= ctrl[0];
-            ctrl_soft_shift <= ctrl[6:4];
+            ctrl_enable <= ctrl_held[0];
+            ctrl_soft_shift <= ctrl_held[6:4];
         end
     end
 
@@ -337,7 +376,8 @@ module eq_ring (
     end
 
     assign hold_enable = ctrl_event | request_event | status_send;
-    assign admit_ok = ctrl_enable & ~ctrl_event & ~request_event & ~request_pending;
+    // No admission from the copy that a ring reset is about to clear
+    assign admit_ok = ctrl_enable & ~ctrl_event & ~request_event & ~request_pending & ~ring_reset_warn;
 
     // CHECKS
     assert property (@(posedge clk) disable iff (!core_cross_rst_n) !(pinv_wr_en && estimator_slot));

@@ -56,9 +56,11 @@ module eq_sched #(
 
     // SCHEDULE
     // A pulse due at cycle c is set by edge c - 1, so the front timer compares with c - 2
-    // and the back timer, which reads 0 after edge 1700, with c - 1702.
-    localparam int RSSE_CYCLE = (ACS_UNITS == 1) ? 1762 : 2100;
+    // and the back timer, which reads 0 after edge 1700, with c - 1702. The RSSE starts
+    // 61 steps and its 12-cycle pipeline before the traceback.
+    localparam int STEP_CYCLES = (16 + ACS_UNITS - 1) / ACS_UNITS;
     localparam int TRACE_CYCLE = (ACS_UNITS == 1) ? 2750 : 2600;
+    localparam int RSSE_CYCLE = TRACE_CYCLE - (61 * STEP_CYCLES + 12);
     localparam int FREE_CYCLE = 2900;
     localparam int DUE_CYCLE = 3199;
     localparam logic [10:0] SOLVE_AT = 11'd298;

@@ -40,9 +40,7 @@ module gorse_eq #(
     logic ring_node_rst_n;
     logic ring_reset_core_n;                    // ring reset in the core domain
     logic ring_reset_warn;                      // ring reset seen in the core domain
-    logic core_reset_ring_n;                    // core reset in the ring domain
     logic core_cross_rst_n;
-    logic ring_cross_rst_n;
 
     // The core reset asserts on clk edges, two cycles after u_pinv accesses stop, so the
     // macro's pins never change between edges and no access is cut by the reset
@@ -61,26 +59,18 @@ module gorse_eq #(
         .rst_n_out (ring_node_rst_n)
     );
 
-    // Sampled in the core too, so that a pending pinv write is cancelled before the core
-    // ends of the crossings clear
+    // The core samples the node's own reset, which lasts a ring_clk cycle however short
+    // the pulse on ring_rst_n, so every ring reset that the node acts on also cancels a
+    // pending pinv request and clears the core ends of the crossings
     eq_reset_seq u_ring_reset_core_seq (
         .clk       (clk),
-        .rst_n_in  (ring_rst_n),
+        .rst_n_in  (ring_node_rst_n),
         .test_mode (test_mode),
         .warn      (ring_reset_warn),
         .rst_n_out (ring_reset_core_n)
     );
 
-    eq_reset_sync u_core_reset_ring_sync (
-        .clk       (ring_clk),
-        .rst_n_in  (rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (core_reset_ring_n)
-    );
-
-    // Both ends of every crossing restart together after either reset
     assign core_cross_rst_n = core_rst_n & ring_reset_core_n;
-    assign ring_cross_rst_n = ring_node_rst_n & core_reset_ring_n;
 
     // SCAN PORTS
     // scan_in is unused and scan_out low until scan insertion
@@ -286,14 +276,16 @@ module gorse_eq #(
     eq_ring u_ring (
         .ring_clk         (ring_clk),
         .ring_rst_n       (ring_node_rst_n),
-        .ring_cross_rst_n (ring_cross_rst_n),
         .ring_in_data     (ring_in_data),
         .ring_in_frame    (ring_in_frame),
         .ring_out_data    (ring_out_data),
         .ring_out_frame   (ring_out_frame),
         .clk              (clk),
         .clk_hold         (clk_ring),
+        .rst_n            (rst_n),
+        .core_rst_n       (core_rst_n),
         .core_cross_rst_n (core_cross_rst_n),
+        .pinv_cross_rst_n (ring_reset_core_n),
         .core_reset_warn  (core_reset_warn),
         .ring_reset_warn  (ring_reset_warn),
         .hold_enable      (hold_enable),

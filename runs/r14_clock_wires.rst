@@ -53,9 +53,11 @@ Cells new or resized, nets rerouted                851, 1,929     95, 206
 The rise after round 1 is on scan enable pins (``u_rsse/_13728_/SCE``,
 ``u_trace_gate/u_cell/SCE``). The flow's constraints leave scan_en free and
 time it at the clk period, so that placement repairs the shift paths with
-the functional ones. Sign-off times scan_en as a constant in func and
-capture and at 40 ns in shift, where none of these paths fails. The setup
-repair on the routed database should take scan_en as a constant. The stage
+the functional ones. Sign-off holds scan_en as a constant in func and
+capture, and at the time of this run also in shift, so no sign-off mode
+timed these paths. Shift mode now leaves scan_en free and times it against
+its 10 ns budget at 40 ns. The setup repair on the routed database should
+take scan_en as a constant. The stage
 took 65 minutes.
 
 Sign-off, timing groups
