@@ -11,10 +11,10 @@ module eq_ring (
     // CORE CLOCK DOMAIN
     input  logic        clk,
     input  logic        clk_hold,               // gated, loads the held words
-    input  logic        rst_n,                  // core reset pin, sampled by the ring
+    input  logic        core_reset_ring_n,      // rst_n, asserted asynchronously in the ring domain
     input  logic        core_rst_n,
-    input  logic        core_cross_rst_n,       // CTRL copy and status timer, also held by a ring reset
-    input  logic        pinv_cross_rst_n,       // pinv request, answer and status toggle: ring reset only
+    input  logic        core_cross_rst_n,       // CTRL copy, also held by a ring reset
+    input  logic        pinv_cross_rst_n,       // pinv request, answer and status: ring reset only
     input  logic        core_reset_warn,        // the core resets in two cycles
     input  logic        ring_reset_warn,        // the core ends of the crossings reset in two cycles
     output logic        hold_enable,
@@ -56,6 +56,8 @@ module eq_ring (
     logic        core_reset_up;
     logic        ctrl_toggle;
     logic        ctrl_sent;
+    logic        ctrl_resend;
+    logic        ctrl_write_coming;             // the frame in progress writes CTRL
     logic        request_toggle;
     logic [8:0]  request_address;
     logic [31:0] request_data;
@@ -75,6 +77,8 @@ module eq_ring (
     logic        ctrl_synced;
     logic        ctrl_seen;
     logic        ctrl_event;
+    logic [1:0]  ctrl_wait;                     // cycles until CTRL is loaded
+    logic        ctrl_load;
     logic        request_synced;
     logic        request_seen;
     logic        request_event;
@@ -161,7 +165,8 @@ module eq_ring (
     assign ctrl_write = write_now & (write_address == 11'h001);
     assign flags_write = write_now & (write_address == 11'h003);
     assign pinv_write = write_now & (write_address[10:9] == 2'b10);
-    assign request_send = pinv_write & core_up & ~pending;
+    // A pinv write goes to the core only after CTRL has been sent there again
+    assign request_send = pinv_write & core_up & ctrl_sent & ~pending;
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
@@ -173,7 +178,8 @@ module eq_ring (
             if (ctrl_write) begin
                 ctrl <= write_data;
             end
-            if (status_event) begin
+            // A core that has not been reset with clk running can hold any toggle
+            if (status_event && core_pin_up) begin
                 status <= status_hold;
             end
 
@@ -182,7 +188,7 @@ module eq_ring (
                 flags <= flags & ~write_data[1:0];
             end
             // The core answers every request that it has seen, in reset too
-            if (answer_event) begin
+            if (answer_event && pending) begin
                 pending <= 1'b0;
                 if (answer_granted) begin
                     flags[1] <= 1'b1;
@@ -210,7 +216,11 @@ module eq_ring (
     // Only the ring reset clears them. A core reset reaches the ring as sampled data, so
     // that no event toggles between ring_clk edges and an answer that the core has sent
     // before its reset still arrives. CTRL goes to the core on every write and again
-    // whenever the core comes out of reset.
+    // whenever the core comes out of reset. The resend is left to a CTRL write in
+    // progress, so the held word never changes twice within a frame.
+    assign ctrl_write_coming = (bit_count >= 6'd12) & header[11] & (header[10:0] == 11'h001);
+    assign ctrl_resend = core_up & ~ctrl_sent & ~ctrl_write_coming;
+
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             ctrl_toggle <= 1'b0;
@@ -219,8 +229,8 @@ module eq_ring (
             status_seen <= 1'b0;
             answer_seen <= 1'b0;
         end else begin
-            ctrl_sent <= core_up;
-            if (ctrl_write || (core_up && !ctrl_sent)) begin
+            ctrl_sent <= core_up & (ctrl_sent | ctrl_resend | ctrl_write);
+            if (ctrl_write || ctrl_resend) begin
                 ctrl_toggle <= ~ctrl_toggle;
             end
             if (request_send) begin
@@ -236,7 +246,7 @@ module eq_ring (
     always_ff @(posedge ring_clk) begin
         if (ctrl_write) begin
             ctrl_held <= write_data;
-        end else if (core_up && !ctrl_sent) begin
+        end else if (ctrl_resend) begin
             ctrl_held <= ctrl;
         end
     end
@@ -258,12 +268,12 @@ module eq_ring (
         .q     (answer_synced)
     );
 
-    // Core reset seen as data, so a write frame during a core reset is refused. The pin
-    // covers a core whose clock is stopped in reset.
+    // Core reset seen as data, so a write frame during a core reset is refused. The pin's
+    // own synchronizer catches a reset while ring_clk or clk is stopped.
     eq_sync u_core_pin_sync (
         .clk   (ring_clk),
         .rst_n (ring_rst_n),
-        .d     (rst_n),
+        .d     (core_reset_ring_n),
         .q     (core_pin_up)
     );
 
@@ -295,6 +305,25 @@ module eq_ring (
     assign request_event = request_synced ^ request_seen;
     assign status_send = core_rst_n & (status_timer == 6'd0);
 
+    // CTRL is loaded three cycles after its toggle, and not while a ring reset is seen. A
+    // toggle that a ring reset changed can arrive two cycles ahead of the reset, with a
+    // held word that the reset cut in its last write.
+    assign ctrl_load = (ctrl_wait == 2'd1) & ~ring_reset_warn;
+
+    always_ff @(posedge clk or negedge core_cross_rst_n) begin
+        if (!core_cross_rst_n) begin
+            ctrl_seen <= 1'b0;
+            ctrl_wait <= 2'd0;
+        end else begin
+            ctrl_seen <= ctrl_synced;
+            if (ctrl_event) begin
+                ctrl_wait <= 2'd3;
+            end else if (ctrl_wait != 2'd0) begin
+                ctrl_wait <= ctrl_wait - 2'd1;
+            end
+        end
+    end
+
     // A request waits four cycles before it is decided. A request toggle that a ring reset
     // cleared can arrive a cycle ahead of the reset itself, and the wait lets the reset
     // cancel it. Admission waits for the decision. A core reset does not clear the request
@@ -305,22 +334,13 @@ module eq_ring (
     assign request_decide = request_wait == 3'd1;
     assign grant = ~ctrl_enable & ~estimator_slot & ~request_cancel & ~reset_warn & core_rst_n;
 
-    always_ff @(posedge clk or negedge core_cross_rst_n) begin
-        if (!core_cross_rst_n) begin
-            ctrl_seen <= 1'b0;
-            status_timer <= 6'd0;
-        end else begin
-            ctrl_seen <= ctrl_synced;
-            status_timer <= status_timer + 6'd1;
-        end
-    end
-
     always_ff @(posedge clk or negedge pinv_cross_rst_n) begin
         if (!pinv_cross_rst_n) begin
             request_seen <= 1'b0;
             request_wait <= 3'd0;
             request_cancel <= 1'b0;
             answer_toggle <= 1'b0;
+            status_timer <= 6'd0;
             status_toggle <= 1'b0;
         end else begin
             request_seen <= request_synced;
@@ -336,6 +356,8 @@ module eq_ring (
             if (request_decide) begin
                 answer_toggle <= ~answer_toggle;
             end
+            // Copies stay 64 cycles apart through a core reset, which only skips them
+            status_timer <= status_timer + 6'd1;
             if (status_send) begin
                 status_toggle <= ~status_toggle;
             end
@@ -359,7 +381,7 @@ module eq_ring (
         if (!core_cross_rst_n) begin
             ctrl_enable <= CTRL_RESET[0];
             ctrl_soft_shift <= CTRL_RESET[6:4];
-        end else if (ctrl_event) begin
+        end else if (ctrl_load) begin
             ctrl_enable <= ctrl_held[0];
             ctrl_soft_shift <= ctrl_held[6:4];
         end
@@ -375,9 +397,9 @@ module eq_ring (
         end
     end
 
-    assign hold_enable = ctrl_event | request_event | status_send;
+    assign hold_enable = ctrl_load | request_event | status_send;
     // No admission from the copy that a ring reset is about to clear
-    assign admit_ok = ctrl_enable & ~ctrl_event & ~request_event & ~request_pending & ~ring_reset_warn;
+    assign admit_ok = ctrl_enable & (ctrl_wait != 2'd1) & ~request_event & ~request_pending & ~ring_reset_warn;
 
     // CHECKS
     assert property (@(posedge clk) disable iff (!core_cross_rst_n) !(pinv_wr_en && estimator_slot));

@@ -40,6 +40,7 @@ module gorse_eq #(
     logic ring_node_rst_n;
     logic ring_reset_core_n;                    // ring reset in the core domain
     logic ring_reset_warn;                      // ring reset seen in the core domain
+    logic core_reset_ring_n;                    // core reset in the ring domain
     logic core_cross_rst_n;
 
     // The core reset asserts on clk edges, two cycles after u_pinv accesses stop, so the
@@ -68,6 +69,14 @@ module gorse_eq #(
         .test_mode (test_mode),
         .warn      (ring_reset_warn),
         .rst_n_out (ring_reset_core_n)
+    );
+
+    // Caught even while ring_clk is stopped, and sampled again in the ring as data
+    eq_reset_sync u_core_reset_ring_sync (
+        .clk       (ring_clk),
+        .rst_n_in  (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_reset_ring_n)
     );
 
     assign core_cross_rst_n = core_rst_n & ring_reset_core_n;
@@ -274,30 +283,30 @@ module gorse_eq #(
     logic [31:0] ring_pinv_wr_data;
 
     eq_ring u_ring (
-        .ring_clk         (ring_clk),
-        .ring_rst_n       (ring_node_rst_n),
-        .ring_in_data     (ring_in_data),
-        .ring_in_frame    (ring_in_frame),
-        .ring_out_data    (ring_out_data),
-        .ring_out_frame   (ring_out_frame),
-        .clk              (clk),
-        .clk_hold         (clk_ring),
-        .rst_n            (rst_n),
-        .core_rst_n       (core_rst_n),
-        .core_cross_rst_n (core_cross_rst_n),
-        .pinv_cross_rst_n (ring_reset_core_n),
-        .core_reset_warn  (core_reset_warn),
-        .ring_reset_warn  (ring_reset_warn),
-        .hold_enable      (hold_enable),
-        .ctrl_soft_shift  (ctrl_soft_shift),
-        .admit_ok         (ring_admit_ok),
-        .estimator_slot   (estimator_slot),
-        .bursts_done      (bursts_done),
-        .malformed        (malformed),
-        .stat_busy        (stat_busy),
-        .pinv_wr_en       (ring_pinv_wr_en),
-        .pinv_wr_addr     (ring_pinv_wr_addr),
-        .pinv_wr_data     (ring_pinv_wr_data)
+        .ring_clk          (ring_clk),
+        .ring_rst_n        (ring_node_rst_n),
+        .ring_in_data      (ring_in_data),
+        .ring_in_frame     (ring_in_frame),
+        .ring_out_data     (ring_out_data),
+        .ring_out_frame    (ring_out_frame),
+        .clk               (clk),
+        .clk_hold          (clk_ring),
+        .core_reset_ring_n (core_reset_ring_n),
+        .core_rst_n        (core_rst_n),
+        .core_cross_rst_n  (core_cross_rst_n),
+        .pinv_cross_rst_n  (ring_reset_core_n),
+        .core_reset_warn   (core_reset_warn),
+        .ring_reset_warn   (ring_reset_warn),
+        .hold_enable       (hold_enable),
+        .ctrl_soft_shift   (ctrl_soft_shift),
+        .admit_ok          (ring_admit_ok),
+        .estimator_slot    (estimator_slot),
+        .bursts_done       (bursts_done),
+        .malformed         (malformed),
+        .stat_busy         (stat_busy),
+        .pinv_wr_en        (ring_pinv_wr_en),
+        .pinv_wr_addr      (ring_pinv_wr_addr),
+        .pinv_wr_data      (ring_pinv_wr_data)
     );
 
     // ESTIMATOR

@@ -32,7 +32,7 @@ reason = "test_mode bypasses every reset synchronizer, so the tester drives the 
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "in the core both resets are sampled by a two-stage synchronizer; in the ring domain each asserts asynchronously and is released through a two-stage synchronizer"
+reason = "rst_n is sampled by a two-stage synchronizer in both domains; ring_rst_n asserts asynchronously in the ring node and is released through a two-stage synchronizer"
 
 # RING AND CORE
 [[crossing]]
@@ -41,8 +41,13 @@ from = ["u_ring/ctrl_toggle", "u_ring/request_toggle", "u_ring/status_toggle", "
 reason = "toggles of the four handshakes between the ring node and the core, each into an eq_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync/stage2_q", "u_core_reset_seq/delay2_q"]
+reason = "each domain's own reset sampled in the other: the ring node's reset by the core's reset sequencer, the core's reset by an eq_sync in the ring"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_ring/ctrl", "u_ring/request_address", "u_ring/request_data"]
+from = ["u_ring/ctrl_held", "u_ring/request_address", "u_ring/request_data"]
 reason = "CTRL and the pinv write request are held in the ring while their toggles cross, and the core loads them on the toggle's edge"
 
 [[crossing]]
