@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG = signoff/gorse_eq.toml
 CONFIG_B = signoff/gorse_eq_b.toml
 
-.PHONY: all cases model-check bench function early ci signoff signoff-base signoff-b clean
+.PHONY: all cases model-check bench bench-units function early ci signoff signoff-base signoff-b clean
 
 all: place
 
@@ -24,6 +24,41 @@ bench:
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# BENCH AT OTHER ACS_UNITS VALUES
+# Sign-off's bench may not override parameters, so a copy of the bench with ACS_UNITS set on the
+# dut instance is built here for each value, with sign-off's Verilator options and its SRAM and
+# clock gate models from the design check. At -O1 the largest generated file takes about ten
+# minutes to compile, so the C++ is compiled at -O0. Every run must end with BENCH PASS.
+BENCH_UNITS ?= 4 3
+BENCH_UNITS_TESTS ?= workload corners interference malformed
+BENCH_UNITS_DIR = build/bench_units
+BENCH_UNITS_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CORE_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_UNITS_VERILATOR = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+  --prefix Vbench --top-module gorse_eq_tb -o bench -Itb -Irtl -I. -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
+bench-units:
+	mkdir -p $(BENCH_UNITS_DIR)
+	$(SIGNOFF) run $(CONFIG) --only design --out $(BENCH_UNITS_DIR)/signoff > $(BENCH_UNITS_DIR)/design.log \
+	  || (cat $(BENCH_UNITS_DIR)/design.log; false)
+	for units in $(BENCH_UNITS); do \
+	  dir=$(BENCH_UNITS_DIR)/units_$$units; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  sed "s/^  gorse_eq dut (/  gorse_eq #(.ACS_UNITS($$units)) dut (/" tb/gorse_eq_tb.sv > $$dir/gorse_eq_tb.sv; \
+	  grep -q "ACS_UNITS($$units)) dut" $$dir/gorse_eq_tb.sv || { echo "no dut instance to set ACS_UNITS on"; exit 1; }; \
+	  $(BENCH_UNITS_VERILATOR) --Mdir $$dir/obj $(BENCH_UNITS_DIR)/signoff/design/bench/models.sv \
+	    $(BENCH_UNITS_FILES) $$dir/gorse_eq_tb.sv > $$dir/build.log 2>&1 || { tail -n 20 $$dir/build.log; exit 1; }; \
+	  for test in $(BENCH_UNITS_TESTS); do \
+	    $$dir/obj/bench +verilator+quiet +test=$$test +period_ns=$(CORE_PERIOD) > $$dir/$$test.log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep -v "^- " $$dir/$$test.log | tail -n 1); \
+	    echo "ACS_UNITS $$units test $$test: $$last (exit $$status)"; \
+	    [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed="$$failed $$units/$$test"; \
+	  done; \
+	done; \
+	[ -z "$$failed" ] || { echo "bench-units failed:$$failed"; exit 1; }
 
 # Four-state check that no control output is unknown after reset. RESET_X_RTL names the
 # RTL folder, so that a copy under build/ with one reset removed can be shown to fail.
@@ -176,7 +211,7 @@ handoff:
 # CONTINUOUS INTEGRATION
 # The function checks and the flow to placement are independent, so they run side by side
 ci:
-	$(MAKE) model-check reset-x
+	$(MAKE) model-check reset-x bench-units
 	$(MAKE) -j2 function place
 	$(MAKE) check-floorplan check-floorplan-rotated check-floorplan-chains pinv-reset pinv-reset-broken early
 	$(MAKE) check-layout check-layout-broken LAYOUT_DATABASE=$(FLOW_RESULTS)/3_place.odb

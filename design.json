@@ -70,7 +70,9 @@
       "+test=corners",
       "+test=malformed",
       "+test=ring",
-      "+test=interference"
+      "+test=interference",
+      "+test=reset_pinv",
+      "+test=reset_admit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -39,6 +39,15 @@ module gorse_eq_tb;
   localparam int FIRST_ACCESS_SLACK = 2;       // edges allowed past the earliest access after a core reset
   localparam int LONG_BURSTS = 260;            // ring run, to take STATUS.bursts past 255
 
+  // RESET CASE SET (tests/cases/reset_cases.py)
+  localparam int RESET_TSC = 4;
+  localparam int RESET_WORD = 64 * RESET_TSC + 8;
+  localparam logic [31:0] RESET_CHANGE = 32'h2000_2000;
+  localparam int RESET_TRUE_WORD = 0;          // first burst, soft_shift 7, with the loaded word
+  localparam int RESET_CHANGED_WORD = 1;       // first burst, soft_shift 7, with the changed word
+  localparam int RESET_FIRST_SHIFT = 2;        // first burst at soft_shift 0, then 6
+  localparam int RESET_SECOND_SHIFT = 4;       // second burst at soft_shift 0, then 6
+
   // DUT PORTS
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -183,6 +192,24 @@ module gorse_eq_tb;
   int     adm_record [MAX_ADMITTED];
   int     adm_count = 0;
   int     adm_reset_base = 0;
+
+  // SECOND EXPECTATION
+  // A burst may be given a second expected output, for a u_pinv word that a write may or may not have
+  // changed. Each beat must match one of the two, and the run reads which one the whole burst matched.
+  int     adm_alternate [MAX_ADMITTED];
+  bit     adm_alternate_wrong [MAX_ADMITTED];  // matching the second expectation is an error
+  string  adm_alternate_text [MAX_ADMITTED];
+  bit     adm_main_differs [MAX_ADMITTED];
+  bit     adm_alternate_differs [MAX_ADMITTED];
+  int     next_alternate = -1;
+  bit     next_alternate_wrong = 1'b0;
+  string  next_alternate_text = "";
+
+  // EXPECTATION BY ADMISSION EDGE
+  // A burst pushed as choice_before that is admitted at choice_edge or later is expected as choice_after
+  int     choice_before = -1;
+  int     choice_after = -1;
+  longint choice_edge = -1;
 
   // OUTPUT CHECKER
   int     out_burst = 0;
@@ -549,7 +576,7 @@ module gorse_eq_tb;
         end
         if (admission_blocked_from >= 0 && e >= admission_blocked_from && !admission_block_reported) begin
           fail($sformatf("in_ready high for the last sample at edge %0d after a ring reset (first core edge after ring_rst_n fell: %0d) before CTRL.enable was written 1 again",
-                         e, admission_blocked_from - RING_RESET_CORE_EDGES));
+                         e, admission_blocked_from - RING_RESET_CORE_EDGES + 1));
           admission_block_reported = 1'b1;
         end
       end
@@ -598,8 +625,20 @@ module gorse_eq_tb;
           fail("bench admission table full");
           return;
         end
+        if (choice_edge >= 0 && expect_index == choice_before) begin
+          if (e >= choice_edge) expect_index = choice_after;
+          choice_edge = -1;
+        end
         adm_edge[k] = e;
         adm_expect[k] = expect_index;
+        adm_alternate[k] = next_alternate;
+        adm_alternate_wrong[k] = next_alternate_wrong;
+        adm_alternate_text[k] = next_alternate_text;
+        adm_main_differs[k] = 1'b0;
+        adm_alternate_differs[k] = 1'b0;
+        next_alternate = -1;
+        next_alternate_wrong = 1'b0;
+        next_alternate_text = "";
         adm_dropped[k] = 1'b0;
         adm_first[k] = -1;
         adm_last[k] = -1;
@@ -617,8 +656,10 @@ module gorse_eq_tb;
   function automatic void check_output(input longint e);
     longint due;
     int b;
+    int alternate;
     logic [42:0] got;
     logic [42:0] want;
+    logic [42:0] want_alternate;
     if (out_burst >= adm_count) begin
       if (out_valid === 1'b1) fail("out_valid high with no admitted burst left to send");
       return;
@@ -657,7 +698,14 @@ module gorse_eq_tb;
       got = {out_last, out_sop, out_mod, out_tag, out_data};
       want = (b >= 0) ? out_mem[expect_start[b] + out_beat][42:0] : '0;
       beats_checked = beats_checked + 1;
-      if (got !== want) begin
+      alternate = adm_alternate[out_burst];
+      want_alternate = want;
+      if (alternate >= 0) begin
+        want_alternate = out_mem[expect_start[alternate] + out_beat][42:0];
+        if (got !== want) adm_main_differs[out_burst] = 1'b1;
+        if (got !== want_alternate) adm_alternate_differs[out_burst] = 1'b1;
+      end
+      if (got !== want && got !== want_alternate) begin
         mismatch_count = mismatch_count + 1;
         fail($sformatf("burst %0d (case burst %0d) beat %0d at edge %0d: expected %011h, got %011h", out_burst, b, out_beat, e, want, got));
       end
@@ -673,6 +721,7 @@ module gorse_eq_tb;
             fail($sformatf("burst %0d last beat at cycle %0d, expected %0d", out_burst, e - adm_edge[out_burst], LATENCY + expect_length[b] - 1));
         end
         if (got[42] !== 1'b1) fail($sformatf("burst %0d: out_last low on its last beat", out_burst));
+        if (alternate >= 0) judge_alternate(out_burst);
         if (expect_mod[b]) psk8_bursts = psk8_bursts + 1;
         else gmsk_bursts = gmsk_bursts + 1;
         bursts_completed = bursts_completed + 1;
@@ -685,6 +734,13 @@ module gorse_eq_tb;
         out_beat = out_beat + 1;
       end
     end
+  endfunction
+
+  function automatic void judge_alternate(input int k);
+    if (adm_main_differs[k] && adm_alternate_differs[k])
+      fail($sformatf("burst %0d matches neither of its two expected outputs over all its beats", k));
+    else if (adm_main_differs[k] && adm_alternate_wrong[k])
+      fail($sformatf("burst %0d: %s", k, adm_alternate_text[k]));
   endfunction
 
   // The interface gives no delay for the registered pulse, so one to three edges after the event are accepted
@@ -1052,7 +1108,7 @@ module gorse_eq_tb;
     if (ctrl_model[0]) enable_clear_time = $realtime;
     if (ctrl_model[0]) enable_change_time = $realtime;
     ctrl_model = CTRL_DEFAULT;
-    admission_blocked_from = core_edge + 1 + RING_RESET_CORE_EDGES;
+    admission_blocked_from = core_edge + RING_RESET_CORE_EDGES;
     admission_block_reported = 1'b0;
   endfunction
 
@@ -1084,6 +1140,55 @@ module gorse_eq_tb;
     ring_reset_now();
     ring_wait(3);
     release_ring_reset();
+  endtask
+
+  // A ring_rst_n pulse between two clk edges, so that no clk edge samples it low. to_ring_edge places the
+  // next ring_clk edge after the pulse starts (inside the pulse when it is shorter than width); a negative
+  // value starts the pulse 0.3 ns after a clk edge wherever ring_clk is.
+  task automatic ring_reset_pulse(input real width, input real to_ring_edge);
+    real start;
+    real in_period;
+    longint m;
+    if (to_ring_edge < 0.0) begin
+      start = real'(core_edge + 2) * period_ns + 0.3;
+    end else begin
+      m = ring_edge + 2;
+      forever begin
+        start = ring_phase_ns + real'(m) * ring_period_ns - to_ring_edge;
+        in_period = start - $floor(start / period_ns) * period_ns;
+        if (in_period >= 0.2 && in_period + width <= period_ns - 0.2 && start > $realtime + 1.0) break;
+        m = m + 1;
+      end
+    end
+    // The node stretches a short pulse to at least one ring_clk cycle, so its output is judged only
+    // from the fourth ring_clk edge after the pulse, and frames start there
+    wait_until(start);
+    ring_reset_now();
+    ring_release_count = -1;
+    previous_check = 1'b0;
+    wait_until(start + width);
+    ring_rst_n = 1'b1;
+    epoch_time = $realtime;
+    note($sformatf("ring_rst_n pulse of %0.1f ns, %0.3f ns after a clk edge and %0.3f ns before a ring_clk edge", width,
+                   start - $floor(start / period_ns) * period_ns,
+                   ring_phase_ns + $ceil((start - ring_phase_ns) / ring_period_ns) * ring_period_ns - start));
+    ring_wait(4);
+  endtask
+
+  // rst_n low from fall_time for the given number of clk cycles
+  task automatic core_reset_pulse(input real fall_time, input int cycles);
+    if (fall_time < $realtime) begin
+      fail("bench timing: rst_n fall planned in the past");
+      finish_run();
+    end
+    wait_until(fall_time);
+    rst_n = 1'b0;
+    core_reset_taken = 1'b0;
+    wait_until(fall_time + real'(cycles) * period_ns);
+    rst_n = 1'b1;
+    first_accept_edge = -1;
+    epoch_time = $realtime;
+    enable_change_time = $realtime;
   endtask
 
   task automatic start_up();
@@ -1153,6 +1258,13 @@ module gorse_eq_tb;
 
   task automatic set_enable();
     ring_write(ADDR_CTRL, CTRL_RUN);
+  endtask
+
+  // A CTRL write, then the interface's bound for it to reach the core's copy
+  task automatic set_ctrl_settled(input logic [31:0] value);
+    ring_write(ADDR_CTRL, value);
+    core_wait(20);
+    ring_wait(8);
   endtask
 
   // FINISH
@@ -1544,6 +1656,175 @@ module gorse_eq_tb;
     final_checks(4, beats_of(list[0], 1) + 2 * beats_of(list[1], 1) + beats_of(list[2], 1));
   endtask
 
+  // The loaded word back in u_pinv, with the core's copy of CTRL.enable clear and the last burst past its
+  // estimator slot, so the write must be granted
+  task automatic write_true_word();
+    if (adm_count > 0) while (core_edge < adm_edge[adm_count - 1] + ESTIMATOR_SLOT + 10) @(core_tick);
+    ring_write(ADDR_PINV + 11'(RESET_WORD), pinv_mem[RESET_WORD][31:0]);
+    check_flags(FLAG_WRITTEN, "after writing the loaded word back");
+    clear_flags();
+  endtask
+
+  // Short ring resets, then core resets a swept number of cycles after a u_pinv write. The changed word
+  // changes every beat of the first reset burst, so the burst after each reset shows whether u_pinv
+  // was written.
+  task automatic run_reset_pinv();
+    real widths [6];
+    real places [6];
+    int refusals [6];
+    int bursts;
+    logic [31:0] changed;
+    load_cases("resets");
+    changed = pinv_mem[RESET_WORD][31:0] ^ RESET_CHANGE;
+    start_up();
+    load_pinv(RESET_TSC);
+    check_flags(FLAG_WRITTEN, "after loading u_pinv");
+    clear_flags();
+    bursts = 0;
+
+    // RING RESET PULSES AFTER A REFUSED WRITE
+    // Refused writes alternate between one and two so that both parities of writes since the last
+    // ring reset meet a pulse. Every other pulse finds FLAGS.refused still set and CTRL with its other
+    // fields changed, so that the reset of both registers shows.
+    widths = '{1.0, 3.0, 5.0, 1.0, 5.0, 3.0};
+    places = '{-1.0, 1.5, -1.0, 1.5, 4.0, 19.0};
+    refusals = '{1, 2, 1, 2, 1, 2};
+    for (int p = 0; p < 6; p++) begin
+      int admitted;
+      if (p > 0) begin
+        set_ctrl_settled(CTRL_DEFAULT);
+        write_true_word();
+      end
+      set_ctrl_settled(CTRL_RUN);
+      for (int r = 0; r < refusals[p]; r++) ring_write(ADDR_PINV + 11'(RESET_WORD), changed);
+      check_flags(FLAG_REFUSED, $sformatf("after a u_pinv write with enable set, pulse %0d", p));
+      if (p % 2 == 0) begin
+        clear_flags();
+        set_ctrl_settled(CTRL_DEFAULT);
+      end else begin
+        set_ctrl_settled(32'h0000_0A20);
+      end
+      ring_reset_pulse(widths[p], places[p]);
+      ring_read_check(ADDR_CTRL, CTRL_DEFAULT, $sformatf("CTRL after ring reset pulse %0d", p));
+      check_flags(32'h0, $sformatf("after ring reset pulse %0d", p));
+      next_alternate = RESET_CHANGED_WORD;
+      next_alternate_wrong = 1'b1;
+      next_alternate_text = $sformatf("equalized with the refused u_pinv word after ring reset pulse %0d (%0.1f ns)", p, widths[p]);
+      push_burst(RESET_TRUE_WORD);
+      admitted = adm_count;
+      core_wait(300);
+      if (adm_count != admitted) fail($sformatf("burst admitted after ring reset pulse %0d before CTRL.enable was written 1", p));
+      set_enable();
+      wait_admissions(admitted + 1, 2000);
+      bursts = bursts + 1;
+    end
+
+    // CORE RESET k CYCLES AFTER A U_PINV WRITE
+    // rst_n falls k core cycles after the ring_clk edge that receives the write's 44th bit and stays low
+    // for 10 cycles. FLAGS must say written exactly when the next burst shows the changed word.
+    set_ctrl_settled(CTRL_DEFAULT);
+    write_true_word();
+    for (int k = 3; k <= 22; k++) begin
+      int id;
+      int burst;
+      logic [31:0] flags;
+      real captured;
+      bit shown;
+      string outcome;
+      while (out_burst < adm_count) @(core_tick);
+      id = post_write(ADDR_PINV + 11'(RESET_WORD), changed);
+      while (frame_end_time[id] == 0.0) @(ring_tick);
+      core_reset_pulse(frame_end_time[id] + real'(k) * period_ns, 10);
+      wait_core_in_reset();
+      ring_read(ADDR_FLAGS, flags, captured);
+      clear_flags();
+      next_alternate = RESET_CHANGED_WORD;
+      next_alternate_wrong = 1'b0;
+      burst = adm_count;
+      push_burst(RESET_TRUE_WORD);
+      set_enable();
+      wait_admissions(burst + 1, 4000);
+      bursts = bursts + 1;
+      set_ctrl_settled(CTRL_DEFAULT);
+      write_true_word();
+      while (out_burst <= burst) @(core_tick);
+      shown = adm_main_differs[burst] && !adm_alternate_differs[burst];
+      if (shown) outcome = "shows the changed word";
+      else outcome = "shows the loaded word";
+      note($sformatf("rst_n %0d cycles after the u_pinv write: FLAGS 0x%08h, next burst %s", k, flags, outcome));
+      if (flags != FLAG_REFUSED && flags != FLAG_WRITTEN)
+        fail($sformatf("rst_n %0d cycles after a u_pinv write: FLAGS 0x%08h, expected exactly one of refused and written", k, flags));
+      else if (flags == FLAG_REFUSED && shown)
+        fail($sformatf("rst_n %0d cycles after a u_pinv write: FLAGS says refused, but the next burst shows the changed word", k));
+      else if (flags == FLAG_WRITTEN && !shown)
+        fail($sformatf("rst_n %0d cycles after a u_pinv write: FLAGS says written, but the next burst shows the loaded word", k));
+    end
+    wait_drained(20000);
+    final_checks(bursts, bursts * PSK8_BEATS);
+  endtask
+
+  // A ring reset around the due admission of a waiting burst. Up to the third core edge after ring_rst_n
+  // falls the burst may be admitted with the old copy of CTRL, and after that only once CTRL.enable is
+  // written 1 again, with the value then written. Every CTRL value has enable set and soft_shift 0 or 6,
+  // so the soft bits show which copy a burst took.
+  task automatic run_reset_admit();
+    int dues [8];
+    int holds [8];
+    int shift;
+    int count;
+    load_cases("resets");
+    start_up();
+    load_pinv(RESET_TSC);
+    check_flags(FLAG_WRITTEN, "after loading u_pinv");
+    clear_flags();
+    shift = 0;
+    ring_write(ADDR_CTRL, 32'h0000_0001);
+    push_burst(RESET_SECOND_SHIFT);
+    wait_admissions(1, 20000);
+    count = 1;
+
+    // due edge counted from the first clk edge that samples ring_rst_n low, and ring cycles held low
+    dues = '{5, 5, 4, 3, 2, 1, 6, 8};
+    holds = '{2, 4, 3, 2, 3, 4, 2, 3};
+    for (int i = 0; i < 8; i++) begin
+      int base;
+      int next_shift;
+      int admitted;
+      longint due;
+      longint first_low;
+      base = (i % 2 == 0) ? RESET_FIRST_SHIFT : RESET_SECOND_SHIFT;
+      next_shift = (shift == 0) ? 6 : 0;
+      choice_before = base + ((shift == 0) ? 0 : 1);
+      choice_after = base + ((next_shift == 0) ? 0 : 1);
+      push_burst(choice_before);
+      admitted = adm_count;
+      due = adm_edge[admitted - 1] + FRONT_INTERVAL;
+      while (core_edge < due - dues[i]) @(core_tick);
+      if (track_count != BURST_SAMPLES - 1)
+        fail($sformatf("bench timing: burst not waiting at its last sample before ring reset %0d (%0d)", i, track_count));
+      wait_until((real'(core_edge) + 0.55) * period_ns);
+      first_low = core_edge + 1;
+      choice_edge = first_low + 3;
+      ring_reset_now();
+      ring_wait(holds[i] - 1);
+      release_ring_reset();
+      ring_read_check(ADDR_CTRL, CTRL_DEFAULT, $sformatf("CTRL after ring reset %0d", i));
+      check_flags(32'h0, $sformatf("after ring reset %0d", i));
+      if (adm_count > admitted)
+        note($sformatf("ring reset %0d: burst admitted at edge %0d counted from the reset, expected with soft_shift %0d", i,
+                       adm_edge[admitted] - first_low + 1, (adm_edge[admitted] < first_low + 3) ? shift : next_shift));
+      else
+        note($sformatf("ring reset %0d: burst due at edge %0d counted from the reset waits for CTRL.enable", i, due - first_low + 1));
+      ring_write(ADDR_CTRL, {25'h0, 3'(next_shift), 4'h1});
+      wait_admissions(admitted + 1, 2000);
+      choice_edge = -1;
+      count = count + 1;
+      shift = next_shift;
+    end
+    wait_drained(20000);
+    final_checks(count, count * PSK8_BEATS);
+  endtask
+
   task automatic run_ring();
     int id;
     load_cases("workload");
@@ -1692,6 +1973,14 @@ module gorse_eq_tb;
       "interference": begin
         watchdog_edges = 80000;
         run_stream_set("interference", 1'b0);
+      end
+      "reset_pinv": begin
+        watchdog_edges = 200000;
+        run_reset_pinv();
+      end
+      "reset_admit": begin
+        watchdog_edges = 80000;
+        run_reset_admit();
       end
       "ring": begin
         watchdog_edges = 80000 + longint'(LONG_BURSTS) * FRONT_INTERVAL;
