@@ -185,6 +185,10 @@ puts "Spine fanout: [::remove_unloaded_clock_buffers] tree buffers without a loa
 # the library's fanout limit. A clock buffer with more than 8 loads is
 # cloned beside itself, and its loads are shared out between the copies in
 # runs along the wider side of their spread. The depth of the tree is kept.
+# Where the copies would take the buffer's own driver over the limit (a
+# unit gate's driver over 64 leaves in the r26 trial put ten buffers on the
+# gate), the buffer and its copies are fed in eights from new buffers of the
+# same size beside it, one more level for every load below it.
 proc ::split_clock_fanout {} {
   set block [ord::get_db_block]
   set limit 8
@@ -216,6 +220,29 @@ proc ::split_clock_fanout {} {
     set copies [expr {int(ceil([llength $loads] / double($limit)))}]
     set share [expr {int(ceil([llength $loads] / double($copies)))}]
     set location [$inst getLocation]
+    set feeds [list $input]
+    set input_loads 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr input_loads
+      }
+    }
+    if {$input_loads - 1 + $copies > $limit} {
+      set feeds {}
+      for {set feed 0} {$feed < int(ceil($copies / double($limit)))} {incr feed} {
+        set feeder_name "clock_fanout_feed_[incr ::clock_fanout_feeds]"
+        set feeder [odb::dbInst_create $block $master $feeder_name]
+        $feeder setLocation [lindex $location 0] [lindex $location 1]
+        $feeder setPlacementStatus PLACED
+        set feeder_net [odb::dbNet_create $block "${feeder_name}_clk"]
+        $feeder_net setSigType CLOCK
+        [$feeder findITerm A] connect $input
+        [$feeder findITerm X] connect $feeder_net
+        lappend feeds $feeder_net
+      }
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect [lindex $feeds 0]
+    }
     for {set copy 1} {$copy < $copies} {incr copy} {
       set clone_name "clock_fanout_split_[incr ::clock_fanout_splits]"
       set clone [odb::dbInst_create $block $master $clone_name]
@@ -223,7 +250,7 @@ proc ::split_clock_fanout {} {
       $clone setPlacementStatus PLACED
       set clone_net [odb::dbNet_create $block "${clone_name}_clk"]
       $clone_net setSigType CLOCK
-      [$clone findITerm A] connect $input
+      [$clone findITerm A] connect [lindex $feeds [expr {min($copy / $limit, [llength $feeds] - 1)}]]
       [$clone findITerm X] connect $clone_net
       foreach load [lrange $loads [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]] {
         set iterm [lindex $load 0]
@@ -237,7 +264,8 @@ proc ::split_clock_fanout {} {
   return $split
 }
 set ::clock_fanout_splits 0
-puts "Tree fanout: [::split_clock_fanout] clock buffers over 8 loads split, $::clock_fanout_splits copies added"
+set ::clock_fanout_feeds 0
+puts "Tree fanout: [::split_clock_fanout] clock buffers over 8 loads split, $::clock_fanout_splits copies and $::clock_fanout_feeds feeders added"
 
 set ::clock_wire_buffers 0
 set leaf_pins [all_registers -clock clk -edge_triggered -clock_pins]
@@ -537,7 +565,7 @@ set ::unit_targets [dict create]
 puts "Unit balance: [::remove_unloaded_clock_buffers] tree buffers left without a load removed"
 ::balance_units 2
 ::balance_units 3
-puts "Tree fanout after the unit balance: [::split_clock_fanout] clock buffers split"
+puts "Tree fanout after the unit balance: [::split_clock_fanout] clock buffers split, $::clock_fanout_feeds feeders in all"
 ::balance_spine $sram_lead
 ::mend_long_clock_wires $leaf_pins
 ::balance_spine $sram_lead
