@@ -225,3 +225,53 @@ C3    medium   The SRAM lead and the SRAM path   Plan gives the lead of the new 
                                                  in all (2,022) than release 1.0
                                                  (2,126) on the same placement.
 ===== ======== ================================= ================================ =================================
+
+Reset crossing review
+---------------------
+
+The reset crossings changed so that each reset reaches the other domain as
+sampled data and a core reset clears no crossing flop, and the RSSE start
+is derived from N. The changed schedule and crossing paragraphs of the plan
+and the reset sections of the interface note were reviewed by a reviewer
+who had only the requirements, the plan and the note. The schedule at N = 1
+to 4 (the filter's lead, u_dec and u_md reuse, buffer release), a ring
+reset with ``clk`` running, a core reset around a pinv decision and the
+parity of every toggle through a core reset were worked through and held.
+
+===== ======== ================================= ================================ =================================
+ID    Severity Failing case                      Fix                              Covered by
+===== ======== ================================= ================================ =================================
+X1    high     A core reset while ``ring_clk``   The ring catches rst_n with a    no test yet (open)
+               is stopped is never seen by the   synchronizer that asserts
+               ring, which then never sends      asynchronously and samples its
+               CTRL again: the core's copy stays output as data, so CTRL is sent
+               at its reset value while CTRL     again once ``ring_clk`` runs.
+               reads enabled.
+X2    high     A ring reset while ``clk`` is     ``clk`` stops only with rst_n    no test yet (open)
+               stopped clears the ring's toggles low, so the core is reset before
+               but not the core's, so the core   it leaves the stop. The ring
+               can take a false request, a false takes an answer only for a
+               answer or a stale CTRL copy.      pending request and a status
+                                                 copy only while it sees the core
+                                                 out of reset.
+X3    medium   A ring reset in the setup window  The core loads CTRL three cycles bench runs reset_ring and
+               of a CTRL write's last bit can    after its toggle and not while
+               leave the held word torn, and the the ring reset is seen, and      reset_admit (load and admission
+               toggle that the reset clears can  holds admission in the load      timing); the race itself needs
+               reach the core two cycles before  cycle.                           metastability, which RTL
+               the reset does.                                                    simulation does not show
+X4    medium   The plan and the interface note   Both now give the same scheme,   document review only
+               disagreed on how the core reset   and the note counts edges from
+               reaches the ring and on edge      the first edge that samples the
+               numbers.                          node's reset.
+X5    medium   A status copy sent just after a   The status timer runs through a  bench runs reset_core_odd and
+               short core reset, or a CTRL       core reset, so copies stay 64    reset_core_even (STATUS after a
+               resend next to a CTRL write, can  cycles apart. A CTRL write in    core reset); the torn load needs
+               change a held word while the      progress takes the place of the  path delays that RTL simulation
+               other domain loads it.            resend.                          does not have
+X6    low      For a few ring cycles after a     The note gives the refusal       no test yet (open)
+               core reset the ring refuses pinv  window, and the ring passes no
+               writes, and a request sent just   pinv write to the core before it
+               before the CTRL resend was        has sent CTRL again.
+               decided with the copy clear.
+===== ======== ================================= ================================ =================================

@@ -62,8 +62,10 @@ Clocks and resets
 Signal       Frequency   Requirement
 ============ =========== ====================================================
 clk          117 MHz     from the chip PLL (9 x 13 MHz), 250 ps of setup
-                         uncertainty allowed for jitter and skew
-ring_clk     26 MHz      asynchronous to clk, shared with the ring
+                         uncertainty allowed for jitter and skew. It may be
+                         stopped while rst_n is low (interface note, Resets).
+ring_clk     26 MHz      asynchronous to clk, shared with the ring. It may
+                         stop between frames.
 rst_n        static      asynchronous assert, released by the block itself
 ring_rst_n   static      asynchronous assert, released by the block itself
 ============ =========== ====================================================

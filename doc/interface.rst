@@ -68,9 +68,11 @@ scan_in[6:0], scan_en (shift)      clk        10 ns
 scan_out[6:0] (shift)              clk                     10 ns
 scan_in[7] (shift)                 ring_clk   10 ns
 scan_out[7] (shift)                ring_clk                10 ns
-rst_n, ring_rst_n                  both       one period of the receiving
-                                              clock, no hold check
+rst_n, ring_rst_n                  both       see below
 ================================== ========== ============ =============
+
+Each reset reaches every register of each domain within one period of that
+domain's clock, with no hold check.
 
 ``test_mode`` is static in every mode. In shift mode both clocks run at 40 ns
 and are not related, so chain 7 is timed on ``ring_clk`` alone.
@@ -119,6 +121,14 @@ Acceptance of the last sample is the burst's admission. The edge that accepts
 it is cycle 0 of the burst. The configuration (CTRL) is sampled at that edge
 and holds for the whole burst. The front stage is free 1,700 cycles after the
 previous admission, so bursts are admitted at most once every 1,700 cycles.
+When the front stage is the last condition to hold, a waiting last sample is
+admitted exactly 1,700 cycles after the previous admission. Each other
+condition raises ``in_ready`` at the edge after the edge at which it starts to
+hold. The earliest admission is therefore the second edge after the edge that
+accepts the last beat of the burst two before, or after the edge that sets
+the core's copy of CTRL.enable. A CTRL write that leaves enable set and
+reaches the core's copy at the edge that would raise ``in_ready`` delays it,
+and the admission, by one cycle.
 
 A burst buffer is reserved when the descriptor is accepted and freed 2,900
 cycles after the burst's admission, or at once if the burst is dropped.
@@ -184,10 +194,12 @@ the previous burst's due cycle on.
 Status outputs
 ~~~~~~~~~~~~~~
 
-``stat_busy`` is high from the edge after a descriptor is accepted until the
-edge after that burst's last beat is accepted, and while any other burst is
-inside. A dropped burst stops counting when it is dropped. ``stat_error`` is
-a one-cycle pulse, registered, for each malformed input event.
+Each burst holds ``stat_busy`` high. The flop is first sampled high at the
+second edge after the edge that accepts the burst's descriptor, and first
+sampled low at the second edge after the edge that accepts its last beat,
+unless another burst still holds it. A dropped burst stops holding it when it
+is dropped. For each malformed input event ``stat_error`` is sampled high at
+the edge after the edge that takes the malformed word, and at that edge only.
 
 Register ring
 -------------
@@ -207,8 +219,10 @@ Bits      Field      Use
 [31:0]    data       write data, or the slot that a read fills
 ========= ========== ===================================================
 
-The node repeats ``ring_in_data`` and ``ring_in_frame`` on ``ring_out_data``
-and ``ring_out_frame`` one ``ring_clk`` cycle later. In a read frame whose
+The node repeats ``ring_in_frame`` on ``ring_out_frame`` one ``ring_clk``
+cycle later, and every frame bit on ``ring_out_data`` in the cycle of its
+repeated marker. ``ring_out_data`` is free to take any value while
+``ring_out_frame`` is low. In a read frame whose
 address is one of the registers below, the node replaces the 32 data bits on
 the way through with the register's value, captured when the last address bit
 arrives. A frame to any other address passes unchanged. A write takes effect
@@ -243,6 +257,14 @@ Bits    Field        Use
 others  reserved     read as written
 ======= ============ ========================================================
 
+The core works from its own copy of CTRL. A CTRL write reaches that copy
+within 20 core cycles and 8 ring cycles of the ``ring_clk`` edge that
+receives the frame's 44th bit. After a reset of either domain the ring sends
+CTRL to the core again once both domains are out of reset, and the copy
+equals CTRL within the same time of the later reset release. A CTRL write
+frame in progress at that time takes the place of the resend, and the copy
+then equals CTRL within that time of the frame's 44th bit.
+
 STATUS, copied from the core every 64 core cycles
 
 ======= ============ ========================================================
@@ -255,6 +277,13 @@ Bits    Field        Use
 others  zero
 ======= ============ ========================================================
 
+No copy is sent while the core is in reset. The first copy after a core
+reset is sent within 64 core cycles of its release, and the first after a
+ring reset in the core's first cycle after that reset's release reaches it.
+While the core is out of reset and both clocks run, a read returns values
+that the core held at most 64 core cycles and 4 ring cycles before the
+read's last address bit.
+
 FLAGS, each bit cleared by writing 1
 
 ======= ============ ========================================================
@@ -262,6 +291,7 @@ Bits    Field        Use
 ======= ============ ========================================================
 [0]     refused      a pinv write was refused
 [1]     written      a pinv write was granted and done
+others  zero
 ======= ============ ========================================================
 
 Pseudo-inverse memory
@@ -269,26 +299,35 @@ Pseudo-inverse memory
 
 A write to address 0x400 + 64 t + i stores word i of training sequence t in
 ``u_pinv``. Word i holds coefficient 2i in bits [15:0] and coefficient 2i+1
-in bits [31:16], as the plan lays them out. Each write is passed to the core,
-which holds its address and data, waits four cycles and then grants it only
-while all of these hold:
+in bits [31:16], as the plan lays them out. Unless the ring refuses it at
+once (below), a write is passed to the core, which holds its address and
+data, waits four cycles and then grants it only while all of these hold:
 
 - the core is out of reset and ``rst_n`` has not been seen low,
 - the ring reset has not reached the core since the request arrived,
 - the core's own copy of CTRL.enable is clear,
 - no admitted burst is inside its estimator slot (cycles 0 to 299).
 
-A granted write is made in the core in the cycle after the grant and sets
-FLAGS.written. A write that has been granted is always finished, whatever
-reset follows. The four-cycle wait covers a request toggle that arrives
-ahead of the ring reset which cleared it, so a ring reset never writes
-``u_pinv``. A write that is
-not granted is dropped and sets FLAGS.refused. While a write is pending the
-core admits no burst. The grant is decided in the core, so a write that
-follows a write of CTRL.enable = 0 in the next frame still sees the old
-enable if the new value has not yet arrived in the core; it is then refused.
-A write frame received while the core is in reset, and a write still pending
-when the core enters reset, is refused.
+A granted write is made in the core in the cycle after the grant, and is
+always finished whatever reset follows. A write that is not granted is
+dropped. The core decides the write, and makes it if granted, within 10 core
+cycles of the ``ring_clk`` edge that receives the frame's 44th bit. FLAGS
+shows the outcome within 4 ring cycles after that, FLAGS.written if the write
+was made and FLAGS.refused if it was not. This holds whatever core reset
+follows, as long as ``clk`` runs. If ``clk`` stops while the core holds a
+request that it has not decided, the decision is made and reaches FLAGS once
+``clk`` runs again. While a write is pending the core admits no burst. A
+write of CTRL.enable = 0 reaches the core's copy before the 44th bit of the
+next frame, so a pinv write in that frame can be granted.
+
+A write frame whose 44th bit arrives while the ring sees the core in reset is
+refused at once and sets FLAGS.refused at that edge. The ring sees the core
+in reset from the fourth ``ring_clk`` edge after ``rst_n`` falls at the
+latest, and passes write frames to the core again once it has sent CTRL
+there, by the sixth ``ring_clk`` edge after ``rst_n`` rises unless a CTRL
+write frame is in progress then. A frame that arrives around either of these
+edges may be refused at once or passed to the core, and FLAGS shows the
+outcome. No ring reset writes ``u_pinv``, whatever its width.
 
 Resets
 ------
@@ -301,18 +340,27 @@ edge 3, and the core registers are reset just after edge 4. A transfer at
 edge 4 or earlier is taken as in normal operation and then dropped with the
 burst. Counting the first edge that samples ``rst_n`` high as edge 1, the
 core leaves reset just after edge 4 and can accept its first word at edge 6.
-``rst_n`` must be held low for at least 8 ``clk`` cycles with ``clk`` running.
-This order keeps
-``u_pinv`` intact through a core reset, because its pins change only on
-``clk`` edges and no access is under way when the core's registers clear.
+This order keeps ``u_pinv`` intact through a core reset, because its pins
+change only on ``clk`` edges and no access is under way when the core's
+registers clear. ``rst_n`` must be held low for at least 8 ``clk`` cycles
+with ``clk`` running before it is released. ``clk`` may be stopped while
+``rst_n`` is low, and the edges above are then counted across the stop.
+While ``clk`` is stopped the ring answers frames and refuses pinv write
+frames. ``ring_clk`` may stop between frames. While it is stopped the core
+keeps its copy of CTRL and bursts go on, but STATUS is not updated.
 
-Each reset also reaches the far end of every crossing through a two-stage
-synchronizer in the other domain. In the ring domain the core reset asserts
-asynchronously. In the core the ring reset is sampled like ``rst_n``: a
-pending pinv write is cancelled from edge 3, and the core ends of the
-crossings are reset just after edge 4 and released just after edge 4 of the
-release. With ``test_mode``
-high every synchronizer is bypassed and both resets act at once.
+Each domain samples the other's reset as data. The ring samples the core's
+own reset, and ``rst_n`` as held by its own reset synchronizer on
+``ring_clk``, which asserts asynchronously and so catches a core reset even
+while ``ring_clk`` is stopped. The core samples the ring node's own reset like ``rst_n``. That reset lasts at
+least one ``ring_clk`` cycle however short the pulse on ``ring_rst_n``, so
+every ring reset that the node acts on also reaches the core. Counting the
+first ``clk`` edge that samples it low as edge 1, a pinv write that the core
+has not yet decided is cancelled from edge 3, and the core's side of the ring
+is reset just after edge 4 and released just after edge 4 of the release.
+With
+``test_mode`` high every reset synchronizer is bypassed and both resets act
+at once.
 
 ================ ============================================================
 Reset            Effect
@@ -320,24 +368,21 @@ Reset            Effect
 rst_n            Every burst in flight is dropped and every buffer freed.
                  ``in_ready``, ``out_valid``, ``stat_busy`` and
                  ``stat_error`` are low. The core's copy of CTRL returns to
-                 its reset value. Ring registers and ``u_pinv`` keep their
-                 contents. STATUS counters restart from 0. A pending pinv
-                 write is refused.
-ring_rst_n       CTRL and FLAGS return to their reset values and a frame in
-                 progress is dropped (it leaves the node as received). From
-                 the fourth ``clk`` edge after ``ring_rst_n`` falls, the
-                 core's copy of CTRL is at its reset value, so CTRL.enable
-                 is clear and no burst is admitted. A burst being loaded waits at its last
-                 sample with ``in_ready`` low until CTRL.enable is written
-                 1 again. Every burst admitted before the reset finishes
-                 with the configuration sampled at its admission.
-                 ``u_pinv`` keeps its contents.
+                 its reset value until the ring sends CTRL again. Ring
+                 registers and ``u_pinv`` keep their contents. STATUS keeps
+                 its last copy until the first copy after the release, which
+                 carries the counters restarted from 0.
+ring_rst_n       CTRL and FLAGS return to their reset values, and the rest
+                 of a frame in progress leaves the node as received. With the
+                 core's edges counted as above, a burst may still be admitted
+                 at edge 3 at the latest, with the old copy of CTRL. From
+                 edge 4 the core's copy is at its reset value, and no burst
+                 is admitted until CTRL.enable is written 1 again. A burst
+                 being loaded waits at its last sample with ``in_ready`` low
+                 until then. Every burst admitted before the reset finishes
+                 with the configuration sampled at its admission. ``u_pinv``
+                 keeps its contents.
 ================ ============================================================
-
-Once both domains are out of reset, the ring sends CTRL to the core and the
-core sends STATUS to the ring, each once and unconditionally, whatever was
-written before the reset. The core's copy of CTRL is therefore equal to the
-ring's within 20 core cycles and 8 ring cycles of the later reset release.
 
 No port accepts a transfer while the logic behind it is in reset. In the
 first cycle after the core leaves reset ``in_ready`` rises for a descriptor, and the first ring
@@ -353,8 +398,12 @@ Meeting                          Outcome
 pinv write against an estimator  cannot happen: writes are refused while a
 read of ``u_pinv``               burst is in cycles 0 to 299, and admission
                                  waits for a pending write
-pinv write against admission     the write is decided first and admission
-in the same cycle                waits one cycle
+pinv write against admission     a burst is admitted only with the core's
+in the same cycle                copy of CTRL.enable set, so the write is
+                                 refused. A burst whose ``in_ready`` is
+                                 already high is admitted, and otherwise
+                                 admission waits until the second edge after
+                                 the refusal
 burst-buffer write against read  cannot meet on one address: a buffer is
                                  written only before admission and read only
                                  after it

@@ -440,22 +440,30 @@ asynchronous clear of that domain's crossing flops, so no event there can
 pulse between clock edges:
 
 - The core samples the ring node's own reset, which lasts at least one
-  ``ring_clk`` cycle however short the pulse on ``ring_rst_n``. From the
-  second edge that sees it, a pending pseudo-inverse request is cancelled
-  and admission is held, and from the fourth the core's copy of CTRL and the
-  core ends of the crossings are cleared. The wait of four cycles before a
-  request is decided covers a request toggle, cleared by the same reset,
-  that arrives a cycle ahead of it.
-- The ring samples ``rst_n`` and the core's own reset. While either shows
-  the core in reset, a pseudo-inverse write frame is refused at once, and
-  the ring sends CTRL again when the core comes back. A core reset clears
-  no crossing flop. The request logic keeps running in reset, so a request
-  that the core decided before its reset still returns its outcome, and one
-  that it sees in reset is refused. Status copies stop while the core is in
-  reset.
+  ``ring_clk`` cycle however short the pulse on ``ring_rst_n``. Counting the
+  first edge that samples it low as edge 1, a pending pseudo-inverse request
+  is cancelled and admission is held from edge 3, and the core's copy of
+  CTRL and the core ends of the crossings are cleared just after edge 4. A
+  request toggle, or a CTRL toggle, that the same reset changed can arrive
+  up to two cycles ahead of it. A request therefore waits four cycles before
+  it is decided, and CTRL is loaded three cycles after its toggle and not
+  while the ring reset is seen.
+- The ring samples the core's own reset, and ``rst_n`` through a reset
+  synchronizer that asserts asynchronously, so it sees a core reset even
+  while ``ring_clk`` is stopped. While it sees the core in reset it refuses
+  pseudo-inverse write frames at once. When the core comes back it sends
+  CTRL again (a CTRL write in progress serves instead) and passes no write
+  request to the core before that. A core reset clears no crossing flop.
+  The request logic keeps running in reset, so a request that the core
+  decided before its reset still returns its outcome, and one that it sees
+  in reset is refused. Status copies are skipped while the core is in reset,
+  and their timer runs on, so copies stay 64 cycles apart.
 - The words that a domain loads (CTRL as last sent, the request's address
   and data, the status word and the grant) have no reset and change only
-  with their toggles.
+  with their toggles. ``clk`` stops only while ``rst_n`` is low, so a core
+  whose crossing flops missed a ring reset is reset before it runs again.
+  Until then the ring takes an answer only for a pending request and a
+  status copy only while it sees the core out of reset.
 
 Both resets are sampled by ``clk`` in the core, so every core register
 clears on a clock edge. The core reset follows its synchronizer by two more

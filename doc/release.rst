@@ -113,6 +113,35 @@ was loaded with each of its slow, typical and fast Liberty models, and
 every signal pin of the LEF is in each model. Not compared: the GDS against
 sign-off's, and the models' arcs against the netlist's timing.
 
+Known faults
+------------
+
+Release 1.0 carries the faults below. Each is mended in later commits, and
+the bench has a test that fails on release 1.0's RTL for each of the first
+four.
+
+- Built with ``ACS_UNITS`` = 4, the RSSE starts at cycle 2,100 and reads
+  filtered samples that the FIR engine has not yet written for the burst,
+  so the last 10 to 14 symbols of each half differ from the model. At
+  N = 3 the start is off the plan's rule but the filter still leads. The
+  release is built at N = 1, which is bit-exact.
+- When ``rst_n`` falls 5 to about 18 core cycles after a pinv write frame
+  ends, the write is made in ``u_pinv`` but FLAGS reads refused.
+- When ``ring_rst_n`` falls five edges before a due admission, the burst is
+  admitted with the reset value of CTRL.soft_shift.
+- A ``ring_rst_n`` pulse shorter than a ``clk`` cycle that falls between two
+  ``clk`` edges resets the ring node but not the core's ends of the
+  crossings, and a refused pinv write is then written into ``u_pinv``.
+- The core reset clears the ring's ends of the status and answer crossings
+  asynchronously, and the ring reset clears CTRL while the core may be
+  loading it, so a reset can set a FLAGS bit with no write, load STATUS at
+  a moment no toggle qualifies, or tear the core's copy of CTRL. This was
+  found by reasoning and is not shown by simulation.
+- ``scan_en`` is held constant in every sign-off mode, so its 10 ns budget
+  in shift was never timed.
+- The routed spine balance divides by a fixed stage delay (0.13 ns) rather
+  than one measured on the extracted parasitics.
+
 What was not run
 ----------------
 

@@ -259,3 +259,29 @@ stepping's constraints alone (``constraints/gorse_eq_b_*.sdc``). The
 sign-off's constraint check compares them with the locked limits (40 ps,
 1.2 ns), which they are tighter than, and its slack and electrical groups
 then judge the layout under those constraints.
+
+r26 trial base
+--------------
+
+One round on the database of the r26 trial (commit a54c102, the reset and
+schedule mends with release 1.1's tree, 8 threads), inside that trial's
+``make signoff``. It is a trial round, not the closing one of the base that
+carries these mends.
+
+=================================== ==================
+Figure                              r26 trial base
+=================================== ==================
+Hold buffers, before / after        2.00% / 2.00%
+Setup WNS at slow, before / after   +0.102 / +0.102 ns
+Setup WNS at fast, before / after   +3.192 / +3.192 ns
+Hold WNS at slow, before / after    +0.064 / +0.040 ns
+Hold WNS at fast, before / after    +0.031 / +0.032 ns
+Transitions over 0.8 ns, before     92
+Transitions over 0.8 ns, after      0
+Cells added, resized, moved         11, 0, 0
+Share of instances changed          0.01%
+=================================== ==================
+
+Its sign-off failed electrical on the fanout of ``u_rsse_gate/u_cell/GCLK``
+(10 against 8), a pin of the frozen clock tree that the base had left so
+(``runs/r26_reset_mends.rst``).

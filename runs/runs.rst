@@ -58,11 +58,14 @@ r22  beb53a7   GDS, sign-off  -0.011   -0.011     +0.05     0        0     115,7
 r23  8182de6   GDS, sign-off  +0.062   0          +0.05     0        0     115,754    2.70       r23_closing.rst
 r24  12addff   clock tree     -0.013   n/a        +0.04     n/a      n/a   115,807    n/a        r24_clock_power.rst
 r25  60b5fef   GDS, timing    +0.072   0          +0.05     0        n/a   116,796    n/a        r25_routed_tree.rst
+r26  a54c102   GDS, sign-off  +0.102   0          +0.05     0        n/a   117,015    n/a        r26_reset_mends.rst
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 
 Cells are the synthesized count for synthesis runs and the placed count
 (with buffers and ties) for later stages. Area includes the 0.77 mm2 of SRAM.
-r25 is timed by the sign-off command's timing reports, read before its
+r26 is a trial at 8 threads whose sign-off ran without --record; its
+electrical group failed (r26 record) and its DRC had not ended when the row
+was written. r25 is timed by the sign-off command's timing reports, read before its
 verdict. r06, r09, r11, r12 and r14 are timed by the sign-off command on extracted
 parasitics with propagated clocks (r14 by its timing groups only), r07 by the flow after the tree (flow constraints, clocks
 propagated), r08 after placement with ideal clocks, r10 by the flow after the

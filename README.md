@@ -27,18 +27,19 @@ the kernel had killed it for memory. Both passed the release bars too
 (`doc/release.rst`). Every figure in the table comes from r23, and
 `runs/signoff.csv` is its record.
 
-This commit carries release 1.1's clock tree, which is not signed off. It
-sizes the clock buffers to their loads, shares the spine's hops and pads,
-and leaves the balance of gated branches to the project's own scripts
-(`doc/plan.rst`, Clock tree and Power). On the tree stage it reads 28.4 mW
-against release 1.0's 39.7 mW on the same placement, with the workload's
-activity and placement parasitics (`runs/r24_clock_power.rst`, trial t10).
-Run r25, a clean `make signoff SIGNOFF_FLAGS=--record` of 60b5fef, routed
-it with setup +0.072 ns at slow and hold +0.051 ns at fast in the
-sign-off's timing reports, but its flow alone took 4 h 35 min and the run
-was stopped before either sign-off's verdict (`runs/r25_routed_tree.rst`).
-The goal of 32.0 mW stands in both sign-off configurations and in
-`signoff/pending` until the closing run of release 1.1.
+This commit is not signed off. It carries release 1.1's clock tree and the
+mends of seven faults that release 1.0 carries (`doc/release.rst`, Known
+faults): the RSSE start at ACS_UNITS = 3 and 4, three reset races of the
+pseudo-inverse writes and the admission, reset clears across the clock
+domains, `scan_en` untimed in shift, and a routed pad stage that was never
+measured. The bench has a test for each of the first four that fails on
+release 1.0's RTL. No clean `make signoff` of this commit has run yet.
+Run r26, a trial of a54c102 at 8 threads (`runs/r26_reset_mends.rst`),
+routed it with setup +0.102 ns at slow and 28.47 mW, and every sign-off
+group that had ended passed but electrical, on one clock gate's fanout,
+which 24fd803 mends at the tree stage. The table below is still release
+1.0's. The goal of 32.0 mW stands in both sign-off configurations and in
+`signoff/pending` until a closing run meets it.
 
 | Target | Specification | gorse_eq (r23) | gorse_eq_b (r23) | Source |
 |---|---|---|---|---|
@@ -62,7 +63,7 @@ The goal of 32.0 mW stands in both sign-off configurations and in
 | Static IR drop | 3% per rail | 0.30% VDD | 0.30% VDD | r23 sign-off, sources at a 150 um chip TopMetal2 pitch |
 | DRC, LVS | clean | DRC 0 on every deck, LVS clean | DRC 0 on every deck, LVS clean | r23 sign-off |
 | Global-route overflow | none | 0 | | r23 |
-| Power, workload at typical | release 1.1: at most 32.0 mW | 40.1 mW (release 1.0); release 1.1 tree 28.6 mW routed (r25, 60b5fef), not signed off | same tree as the base | r23 sign-off power group; r25 sign-off's `power/instances.tsv` by `make power-roles` |
+| Power, workload at typical | release 1.1: at most 32.0 mW | 40.1 mW (release 1.0); release 1.1 tree 28.6 mW routed (r25, 60b5fef) and 28.5 mW with the mends (r26 trial, a54c102), not signed off | same tree as the base | r23 sign-off power group; r25 and r26 sign-off `power/instances.tsv` by `make power-roles` |
 
 ## Status
 
@@ -77,13 +78,11 @@ gave SIGNOFF PASS. Both levels then passed `signoff run --release`, each
 with its own `--out` (`doc/release.rst`, `runs/r23_closing.rst`).
 
 Release 1.1 brings the power down with the same outline, pins, floorplan
-and SRAM placement. At r23 the clock buffers and pads took 54% of the
-power: every buffer of the tree was a sg13g2_buf_16, every spine tap had a
-chain of its own, and every tap was padded on its own. The tree of this
-commit reads 28.4 mW at the tree stage against 39.7 mW for release 1.0's on
-the same placement (r24). r25 routed it and met setup and hold in the
-sign-off's timing reports. Its sign-off verdicts, the second stepping's
-sign-off on it and release 1.1 are not in.
+and SRAM placement, and mends release 1.0's known faults. Its tree reads
+28.4 mW at the tree stage against 39.7 mW for release 1.0's on the same
+placement (r24). The trial r26 routed the mended design with this tree and
+met setup and hold at every corner in sign-off's timing groups. A clean
+closing run, both sign-offs and release 1.1 are not in.
 
 The RTL was frozen at c024b81. Two registers that carry no information were
 removed after it (commit c8e62b4, the proof against the RTL gave the reason),
@@ -98,11 +97,19 @@ Closed:
   table with three rounds and two reviews of the clock plan
   (`doc/design_review.rst`), integration notes for both revisions.
 - Bit-exact reference model and generated test cases, with a model check.
-- RTL of every unit at full size, with `ACS_UNITS` = 1. Resets are sampled
-  by `clk` in the core, so `u_pinv` is closed before the core resets and a
-  ring reset can never write it (`make pinv-reset` holds the netlist to it).
-- Self-checking testbench: ten runs pass on the RTL and on both netlists.
-  Coverage and mutants pass their bars and run in CI.
+- RTL of every unit at full size, with `ACS_UNITS` = 1, bit-exact with the
+  model at 1 to 4 (`make bench-units` runs the bench at 3 and 4, in CI).
+  Resets are sampled by `clk` in the core, so `u_pinv` is closed before the
+  core resets (`make pinv-reset` holds the netlist to it). Each reset reaches
+  the other domain as sampled data, a core reset clears no crossing flop,
+  and no ring reset of any width writes `u_pinv` (`doc/plan.rst`, Clocks
+  and modes).
+- Self-checking testbench: twelve runs, among them `reset_pinv` and
+  `reset_admit` for the reset races of release 1.0. All twelve pass on the
+  RTL. r26's sign-off ran the ten earlier runs on both netlists. Coverage
+  and mutants pass their bars and run in CI.
+- Shift mode times `scan_en` against its 10 ns budget (r26: 20.8 ns to
+  spare at slow).
 - Synthesis keeps every RTL register under its own name, without state
   recoding or merged copies, and the proof against the RTL passes on the
   synthesized and the routed netlist (`runs/r15_register_names.rst`).
@@ -130,17 +137,27 @@ Closed:
 
 Open. `signoff/pending` lists the power goal of both levels.
 
-- Release 1.1: no clean `make signoff` of the new tree has reached both
-  verdicts, so power, timing and the rest are not signed off for it. r25
-  (60b5fef) routed it and its timing reports met setup and hold at every
-  corner, but the run was stopped after the flow's 4 h 35 min, inside
-  gorse_eq's sign-off. Its route repair took 144 min in five rounds and
-  two antenna passes, against 45 min for r21's three rounds, because each
-  round routes the whole block again in detail and the routed tap balance
-  padded 193 stages against 99 in r23 (`runs/r25_routed_tree.rst`). A
-  closing run needs that repair shortened first.
-- Mutant survivors: three of 30 and three of 20 survive, and each changes
-  nothing at the ports (the reasons are in `runs/r11_solver_tree.rst`).
+- This commit and release 1.1: no clean `make signoff` has run, so none of
+  its figures is signed off. The trial r26 ran a54c102 at 8 threads beside
+  another flow. Its flow took 3 h 30 min, its route repair eight rounds in
+  all (the last one allowed took back a 0.23 ns miss that the round after
+  the antenna repair had made), and its electrical group failed on the
+  fanout of `u_rsse_gate/u_cell/GCLK` (10, limit 8). The mend (24fd803) is
+  proved only at the tree stage. The bench runs added after a54c102 have
+  not run on a netlist, and its DRC had not ended when this was written.
+- Three findings of the reset crossing review (`doc/design_review.rst`,
+  X1, X2 and X6: a core reset with `ring_clk` stopped, a ring reset with
+  `clk` stopped, pinv writes just after a core reset) are mended in the RTL
+  but have no bench test yet. X3 and X5 rest on reasoning, since their
+  races need metastability or path delays that RTL simulation lacks.
+- Mutant survivors on this RTL: four of 30 and two of 20. Three
+  (`eq_acs` start terms and two in `eq_solve`) are those of
+  `runs/r11_solver_tree.rst`. The survivor in `eq_sched` loads the RSSE's
+  payload in every back-stage cycle but its start, where it holds the same
+  value, and the one in `eq_ring` lets the bit count of a frame over 64 bits
+  wrap, which no output shows. The one in the ring reset synchronizer's test
+  bypass shows only with `test_mode` high, where the bench has no check
+  yet.
 - The reset check runs on the RTL as converted to plain Verilog by Yosys,
   since Icarus 13 cannot parse parts of the RTL.
 - The second stepping's sign-off inside `make signoff`: in r22 and r23
@@ -155,11 +172,11 @@ Open. `signoff/pending` lists the power goal of both levels.
   connections); the ECO's rerouting near the clock wires is the likely
   cause, not traced.
 - Run time: r23's flow took 2 h 0 min with 14 threads and gorse_eq's
-  sign-off 2 h 19 min, most of it in DRC. r25's flow took 4 h 35 min on
-  the machine it ran on, of which placement, with r23's netlist and
-  result, took 34 min against 23 min in r21. The flow now runs with 14
-  threads by default (`flow/config.mk`), the count of every recorded run
-  since r20, since results repeat exactly only at a fixed count.
+  sign-off 2 h 19 min, most of it in DRC. r25's flow took 4 h 35 min on a
+  slower machine, and r26's 3 h 30 min with 8 threads beside another run.
+  The flow runs with 14 threads by default (`flow/config.mk`), the count of
+  every recorded run since r20, since results repeat exactly only at a
+  fixed count.
 
 ## Tools
 
@@ -171,7 +188,8 @@ ImageMagick for the picture, Python 3 with NumPy, and the IHP SG13G2 kit.
 ## Use
 
 ```
-make ci          # the test command: model, reset check, bench, coverage, mutants, flow to placement, checks
+make ci          # the test command: model, reset check, bench at ACS_UNITS 3 and 4, bench, coverage, mutants, flow to placement, checks
+make bench-units # the bench's model comparisons with the design at ACS_UNITS = 4 and 3
 make place       # synthesis, floorplan with scan, placement and timing repair
 make finish      # clock tree, routing, fill and GDS
 make cases       # regenerate tests/cases from the model
