@@ -30,17 +30,19 @@ class CaseSet:
         self.bursts = 0
         self.tag = 0
 
-    def burst(self, samples, tsc):
-        tag = self.tag
-        self.tag = (self.tag + 1) & 0xFF
+    def burst(self, samples, tsc, tag=None, pinv=None, soft_shift=model.DEFAULT_SOFT_SHIFT):
+        if tag is None:
+            tag = self.tag
+            self.tag = (self.tag + 1) & 0xFF
         self.stream.append(descriptor(tsc, tag))
         self.stream.extend(sample_word(s) for s in samples)
-        modulation, words = model.equalize(samples, self.pinv, tsc)
+        modulation, words = model.equalize(samples, self.pinv if pinv is None else pinv, tsc, soft_shift=soft_shift)
         for index, word in enumerate(words):
             first = 1 if index == 0 else 0
             last = 1 if index == len(words) - 1 else 0
             self.beats.append((last << 42) | (first << 41) | (modulation << 40) | (tag << 32) | word)
         self.bursts += 1
+        return modulation, words
 
     def raw(self, word):
         self.stream.append(word)
@@ -106,6 +108,47 @@ def malformed(words):
     return cases
 
 
+# Two 8PSK bursts on one training sequence, each listed once for every outcome that the reset runs
+# can meet: the loaded and the changed u_pinv word at the default soft_shift, and soft_shift 0 and 6.
+# Variants of one burst share its tag, so the bench may expect any of them.
+RESET_TSC = 4
+RESET_WORD = 8
+RESET_CHANGE = 0x2000_2000
+RESET_VARIANTS = [("first", "true", 7), ("first", "changed", 7), ("first", "true", 0), ("first", "true", 6),
+                  ("second", "true", 0), ("second", "true", 6)]
+RESET_TAGS = {"first": 0x40, "second": 0x41}
+
+
+def resets(words):
+    changed = list(words)
+    changed[64 * RESET_TSC + RESET_WORD] ^= RESET_CHANGE
+    memories = {"true": words, "changed": changed}
+
+    rng = np.random.default_rng(505)
+    samples = {}
+    for name in ("first", "second"):
+        _, samples[name] = channel.make_burst(rng, RESET_TSC, model.PSK8, snr_db=22.0)
+
+    cases = CaseSet(words)
+    outputs = {}
+    for name, memory, shift in RESET_VARIANTS:
+        modulation, outputs[(name, memory, shift)] = cases.burst(samples[name], RESET_TSC, tag=RESET_TAGS[name],
+                                                                  pinv=memories[memory], soft_shift=shift)
+        if modulation != model.PSK8:
+            sys.exit("%s reset burst not detected as 8PSK" % name)
+
+    # every pair that a run tells apart must differ in most beats
+    pairs = [(("first", "true", 7), ("first", "changed", 7))]
+    for name in ("first", "second"):
+        pairs += [((name, "true", 0), (name, "true", 6))]
+    pairs += [(("first", "true", 0), ("first", "true", 7)), (("first", "true", 6), ("first", "true", 7))]
+    for a, b in pairs:
+        differing = sum(1 for x, y in zip(outputs[a], outputs[b]) if x != y)
+        if differing < 20:
+            sys.exit("reset variants %s and %s differ in only %d beats" % (a, b, differing))
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
@@ -115,7 +158,9 @@ def main():
     with open(os.path.join(arguments.out, "pinv.hex"), "w") as handle:
         handle.write(NOTICE)
         handle.writelines("%08x\n" % word for word in words)
-    for name, builder in (("workload", workload), ("interference", interference), ("corners", corners), ("malformed", malformed)):
+    builders = (("workload", workload), ("interference", interference), ("corners", corners), ("malformed", malformed),
+                ("resets", resets))
+    for name, builder in builders:
         builder(words).write(arguments.out, name)
 
 

@@ -13,8 +13,8 @@ module eq_ring (
     input  logic        clk_hold,               // gated, loads the held words
     input  logic        core_reset_ring_n,      // rst_n, asserted asynchronously in the ring domain
     input  logic        core_rst_n,
-    input  logic        core_cross_rst_n,       // CTRL copy, also held by a ring reset
-    input  logic        pinv_cross_rst_n,       // pinv request, answer and status: ring reset only
+    input  logic        core_cross_rst_n,       // CTRL copy and its load, also held by a ring reset
+    input  logic        crossing_rst_n,         // core ends of the crossings: ring reset only
     input  logic        core_reset_warn,        // the core resets in two cycles
     input  logic        ring_reset_warn,        // the core ends of the crossings reset in two cycles
     output logic        hold_enable,
@@ -289,14 +289,14 @@ module eq_ring (
     // CORE ENDS OF THE CROSSINGS
     eq_sync u_ctrl_sync (
         .clk   (clk),
-        .rst_n (core_cross_rst_n),
+        .rst_n (crossing_rst_n),
         .d     (ctrl_toggle),
         .q     (ctrl_synced)
     );
 
     eq_sync u_request_sync (
         .clk   (clk),
-        .rst_n (pinv_cross_rst_n),
+        .rst_n (crossing_rst_n),
         .d     (request_toggle),
         .q     (request_synced)
     );
@@ -310,12 +310,20 @@ module eq_ring (
     // held word that the reset cut in its last write.
     assign ctrl_load = (ctrl_wait == 2'd1) & ~ring_reset_warn;
 
-    always_ff @(posedge clk or negedge core_cross_rst_n) begin
-        if (!core_cross_rst_n) begin
+    // A core reset leaves the toggle's parity alone, so the copy stays at its reset value
+    // until the ring sends CTRL again
+    always_ff @(posedge clk or negedge crossing_rst_n) begin
+        if (!crossing_rst_n) begin
             ctrl_seen <= 1'b0;
-            ctrl_wait <= 2'd0;
         end else begin
             ctrl_seen <= ctrl_synced;
+        end
+    end
+
+    always_ff @(posedge clk or negedge core_cross_rst_n) begin
+        if (!core_cross_rst_n) begin
+            ctrl_wait <= 2'd0;
+        end else begin
             if (ctrl_event) begin
                 ctrl_wait <= 2'd3;
             end else if (ctrl_wait != 2'd0) begin
@@ -334,8 +342,8 @@ module eq_ring (
     assign request_decide = request_wait == 3'd1;
     assign grant = ~ctrl_enable & ~estimator_slot & ~request_cancel & ~reset_warn & core_rst_n;
 
-    always_ff @(posedge clk or negedge pinv_cross_rst_n) begin
-        if (!pinv_cross_rst_n) begin
+    always_ff @(posedge clk or negedge crossing_rst_n) begin
+        if (!crossing_rst_n) begin
             request_seen <= 1'b0;
             request_wait <= 3'd0;
             request_cancel <= 1'b0;

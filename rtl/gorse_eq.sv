@@ -294,7 +294,7 @@ module gorse_eq #(
         .core_reset_ring_n (core_reset_ring_n),
         .core_rst_n        (core_rst_n),
         .core_cross_rst_n  (core_cross_rst_n),
-        .pinv_cross_rst_n  (ring_reset_core_n),
+        .crossing_rst_n    (ring_reset_core_n),
         .core_reset_warn   (core_reset_warn),
         .ring_reset_warn   (ring_reset_warn),
         .hold_enable       (hold_enable),

@@ -39,7 +39,7 @@ module gorse_eq_tb;
   localparam int FIRST_ACCESS_SLACK = 2;       // edges allowed past the earliest access after a core reset
   localparam int LONG_BURSTS = 260;            // ring run, to take STATUS.bursts past 255
 
-  // RESET CASE SET (tests/cases/reset_cases.py)
+  // RESET CASE SET (model/make_cases.py)
   localparam int RESET_TSC = 4;
   localparam int RESET_WORD = 64 * RESET_TSC + 8;
   localparam logic [31:0] RESET_CHANGE = 32'h2000_2000;
@@ -126,6 +126,14 @@ module gorse_eq_tb;
   bit     ring_checks_armed = 1'b0;
   event   core_tick;
   event   ring_tick;
+
+  // CLOCK STOPS
+  real    core_phase_ns = 0.0;                 // time of core edge 0, moved on at each restart of clk
+  bit     core_stop = 1'b0;
+  bit     core_stopped = 1'b0;
+  bit     ring_stop = 1'b0;
+  bit     ring_stopped = 1'b0;
+  real    ring_restart_time = -1.0;            // first ring_clk edge after the last restart
 
   // CORE RESET AT THE PORTS
   bit     rst_sampled_high = 1'b1;
@@ -310,6 +318,10 @@ module gorse_eq_tb;
     return (a > b) ? a : b;
   endfunction
 
+  function automatic real core_edge_time(input longint e);
+    return core_phase_ns + real'(e) * period_ns;
+  endfunction
+
   task automatic wait_until(input real t);
     if (t > $realtime) #(t - $realtime);
   endtask
@@ -462,6 +474,8 @@ module gorse_eq_tb;
     if (phase == 1) phase = ({in_ready, out_valid, stat_busy, stat_error} === 4'b0) ? 2 : 0;
     if (phase == 2 && !core_reset_taken) core_reset_entered(e);
     if (!checks_armed) return;
+
+    if (test_mode && rst_n !== 1'b1 && in_ready !== 1'b0) fail("in_ready high at a clk edge while rst_n is low with test_mode high");
 
     if ($isunknown({in_ready, out_valid, stat_busy, stat_error}))
       fail($sformatf("unknown value on in_ready %b, out_valid %b, stat_busy %b or stat_error %b", in_ready, out_valid, stat_busy, stat_error));
@@ -901,7 +915,13 @@ module gorse_eq_tb;
   // CLOCKS
   task automatic run_core_clock();
     forever begin
-      wait_until(real'(core_edge + 1) * period_ns);
+      if (core_stop) begin
+        core_stopped = 1'b1;
+        wait (!core_stop);
+        core_phase_ns = $realtime + 0.5 * period_ns - real'(core_edge + 1) * period_ns;
+        core_stopped = 1'b0;
+      end
+      wait_until(core_edge_time(core_edge + 1));
       core_sample();
       clk = 1'b1;
       core_edge = core_edge + 1;
@@ -909,16 +929,23 @@ module gorse_eq_tb;
         fail($sformatf("watchdog: run not finished after %0d core cycles", watchdog_edges));
         finish_run();
       end
-      wait_until(real'(core_edge) * period_ns + 0.25 * period_ns);
+      wait_until(core_edge_time(core_edge) + 0.25 * period_ns);
       core_drive();
       ->core_tick;
-      wait_until(real'(core_edge) * period_ns + 0.5 * period_ns);
+      wait_until(core_edge_time(core_edge) + 0.5 * period_ns);
       clk = 1'b0;
     end
   endtask
 
   task automatic run_ring_clock();
     forever begin
+      if (ring_stop) begin
+        ring_stopped = 1'b1;
+        wait (!ring_stop);
+        ring_phase_ns = $realtime + 0.5 * ring_period_ns - real'(ring_edge + 1) * ring_period_ns;
+        ring_restart_time = ring_phase_ns + real'(ring_edge + 1) * ring_period_ns;
+        ring_stopped = 1'b0;
+      end
       wait_until(ring_phase_ns + real'(ring_edge + 1) * ring_period_ns);
       ring_sample();
       ring_clk = 1'b1;
@@ -1056,7 +1083,7 @@ module gorse_eq_tb;
   // too and drops its word at once; without it the front end carries on and is not told.
   task automatic assert_core_reset(input real fraction, input bit flush);
     @(core_tick);
-    wait_until((real'(core_edge) + fraction) * period_ns);
+    wait_until(core_edge_time(core_edge) + fraction * period_ns);
     rst_n = 1'b0;
     core_reset_taken = 1'b0;
     if (flush) begin
@@ -1076,7 +1103,7 @@ module gorse_eq_tb;
   // Releases rst_n between edges and returns the first edge that samples it high
   task automatic release_core_reset(input real fraction, output longint high_edge);
     @(core_tick);
-    wait_until((real'(core_edge) + fraction) * period_ns);
+    wait_until(core_edge_time(core_edge) + fraction * period_ns);
     if (core_edge + 1 - rst_low_edge < RESET_MIN_CYCLES)
       fail($sformatf("bench error: rst_n held low for %0d clk cycles, the interface asks for %0d", core_edge + 1 - rst_low_edge, RESET_MIN_CYCLES));
     rst_n = 1'b1;
@@ -1098,6 +1125,30 @@ module gorse_eq_tb;
       fail($sformatf("%s: word accepted at edge %0d, before the core left reset (rst_n first sampled high at edge %0d)", what, first_accept_edge, high_edge));
     else
       note($sformatf("%s: first word accepted at edge %0d, %0d edges after rst_n was first sampled high", what, first_accept_edge, first_accept_edge - high_edge));
+  endtask
+
+  // CLOCK STOPS
+  // A clock stops after its next falling edge, and its first edge after a restart comes half a period later
+  task automatic stop_core_clock();
+    if (rst_n === 1'b1) fail("bench error: clk stopped with rst_n high");
+    core_stop = 1'b1;
+    wait (core_stopped);
+  endtask
+
+  task automatic restart_core_clock();
+    core_stop = 1'b0;
+    wait (!core_stopped);
+  endtask
+
+  task automatic stop_ring_clock();
+    if (ring_current >= 0 || ring_queue.size() > 0) fail("bench error: ring_clk stopped during a frame");
+    ring_stop = 1'b1;
+    wait (ring_stopped);
+  endtask
+
+  task automatic restart_ring_clock();
+    ring_stop = 1'b0;
+    wait (!ring_stopped);
   endtask
 
   // Ring reset bookkeeping at the moment ring_rst_n falls
@@ -1150,12 +1201,12 @@ module gorse_eq_tb;
     real in_period;
     longint m;
     if (to_ring_edge < 0.0) begin
-      start = real'(core_edge + 2) * period_ns + 0.3;
+      start = core_edge_time(core_edge + 2) + 0.3;
     end else begin
       m = ring_edge + 2;
       forever begin
         start = ring_phase_ns + real'(m) * ring_period_ns - to_ring_edge;
-        in_period = start - $floor(start / period_ns) * period_ns;
+        in_period = start - core_phase_ns - $floor((start - core_phase_ns) / period_ns) * period_ns;
         if (in_period >= 0.2 && in_period + width <= period_ns - 0.2 && start > $realtime + 1.0) break;
         m = m + 1;
       end
@@ -1170,7 +1221,7 @@ module gorse_eq_tb;
     ring_rst_n = 1'b1;
     epoch_time = $realtime;
     note($sformatf("ring_rst_n pulse of %0.1f ns, %0.3f ns after a clk edge and %0.3f ns before a ring_clk edge", width,
-                   start - $floor(start / period_ns) * period_ns,
+                   start - core_phase_ns - $floor((start - core_phase_ns) / period_ns) * period_ns,
                    ring_phase_ns + $ceil((start - ring_phase_ns) / ring_period_ns) * ring_period_ns - start));
     ring_wait(4);
   endtask
@@ -1429,7 +1480,12 @@ module gorse_eq_tb;
     used = 0;
     tsc_set(0, first_part + second_part, used);
     start_up();
+    if (!odd) test_mode_resets();
     for (int i = 0; i < first_part; i++) push_burst(i % n_bursts);
+    if (!odd) begin
+      release_core_reset(0.66, released);
+      check_first_access(released, "after a core reset that began in test mode");
+    end
     load_tscs(used);
     if (odd) begin
       ring_write(ADDR_PINV + 11'(64 * burst_tsc[0]), pinv_mem[64 * burst_tsc[0]][31:0]);
@@ -1439,8 +1495,9 @@ module gorse_eq_tb;
       ring_write(ADDR_CTRL, CTRL_DEFAULT);
       set_enable();
     end
-    note($sformatf("%0d CTRL writes and %0d u_pinv writes before the core reset", ctrl_writes, pinv_writes));
-    if (ctrl_writes % 2 != (odd ? 1 : 0) || pinv_writes % 2 != (odd ? 1 : 0)) fail("register write parity not as planned");
+    note($sformatf("%0d CTRL writes and %0d u_pinv writes before the core reset", ctrl_writes_since_ring_reset, pinv_writes_since_ring_reset));
+    if (ctrl_writes_since_ring_reset % 2 != (odd ? 1 : 0) || pinv_writes_since_ring_reset % 2 != (odd ? 1 : 0))
+      fail("register write parity not as planned");
 
     // core reset while burst 0 is being sent (odd) or burst 1 is in its estimator slot (even)
     if (odd) begin
@@ -1470,6 +1527,30 @@ module gorse_eq_tb;
     check_status("after the core reset");
     wait_drained(30000);
     final_checks(bursts_at_reset + second_part, beats_at_reset + beats_of(first_part, second_part));
+  endtask
+
+  // TEST MODE
+  // With test_mode high every reset synchronizer is bypassed. A ring_rst_n pulse between ring_clk edges
+  // must reset CTRL and FLAGS, and rst_n must hold in_ready low from the first clk edge that samples it
+  // (core_sample checks every edge). test_mode returns to 0 while rst_n is still low, and the caller
+  // releases rst_n as in functional use.
+  task automatic test_mode_resets();
+    int tsc;
+    tsc = int'(burst_tsc[0]);
+    ring_write(ADDR_CTRL, 32'h0000_0A20);
+    ring_write(ADDR_PINV + 11'(64 * tsc), pinv_mem[64 * tsc][31:0]);
+    check_flags(FLAG_WRITTEN, "before the test mode resets");
+    test_mode = 1'b1;
+    ring_reset_pulse(2.0, 12.0);
+    ring_read_check(ADDR_CTRL, CTRL_DEFAULT, "CTRL after a ring reset pulse in test mode");
+    check_flags(32'h0, "after a ring reset pulse in test mode");
+    core_wait(10);
+    if (in_ready !== 1'b1) fail("in_ready low for a descriptor before the core reset in test mode");
+    assert_core_reset(0.4, 1'b1);
+    wait_core_in_reset();
+    core_wait(RESET_MIN_CYCLES);
+    test_mode = 1'b0;
+    core_wait(RESET_MIN_CYCLES);
   endtask
 
   // Core resets while a burst is in its estimator slot, at offsets across the slot. u_pinv is not loaded
@@ -1522,6 +1603,8 @@ module gorse_eq_tb;
       id = post_write(ADDR_PINV + 11'(64 * tsc + w), pinv_mem[64 * tsc + w][31:0]);
       ring_reset_after_frame(id, 1.37 + real'(k));
     end
+    ring_resets_clock_stopped(1'b1);
+    ring_resets_clock_stopped(1'b0);
 
     // odd number of u_pinv writes, then a ring reset with enable clear, which must not write u_pinv
     ring_write(ADDR_PINV + 11'(64 * burst_tsc[2] + 57), pinv_mem[64 * burst_tsc[2] + 57][31:0]);
@@ -1569,7 +1652,7 @@ module gorse_eq_tb;
     while (core_edge < adm_edge[adm_count - 1] + FRONT_INTERVAL - RING_RESET_CORE_EDGES - 1) @(core_tick);
     if (track_count != BURST_SAMPLES - 1) fail($sformatf("bench timing: no burst waits at its last sample when the long ring reset starts (%0d)", track_count));
     admitted = adm_count;
-    wait_until((real'(core_edge) + 0.55) * period_ns);
+    wait_until(core_edge_time(core_edge) + 0.55 * period_ns);
     ring_reset_now();
     held_from = core_edge;
     note($sformatf("long ring reset: first core edge after ring_rst_n fell is %0d, the waiting burst could be admitted at %0d",
@@ -1587,7 +1670,69 @@ module gorse_eq_tb;
     check_status("after the second ring reset");
     set_enable();
     wait_drained(40000);
-    final_checks(count, beats_of(0, count));
+    final_checks(count + 2, beats_of(0, count) + 2 * beats_of(1, 1));
+  endtask
+
+  // Ring resets, one short pulse between ring_clk edges and one held for 6 ring cycles, while rst_n is low
+  // and clk is stopped, after an odd or an even number of u_pinv and CTRL writes since the last ring reset.
+  // The last u_pinv write before them carries a changed word and is refused, so a request that the core
+  // takes for new after the resets would write that word, and burst 1 (8PSK) would show it.
+  task automatic ring_resets_clock_stopped(input bit odd);
+    int word;
+    int admitted;
+    longint released;
+    string parity;
+    parity = odd ? "odd" : "even";
+    word = 64 * int'(burst_tsc[1]) + 8;
+    if (!expect_mod[1]) fail("bench error: burst 1 of the workload set is not 8PSK");
+    if ((pinv_writes_since_ring_reset + 1) % 2 != int'(odd)) begin
+      ring_write(ADDR_PINV + 11'(word + 1), pinv_mem[word + 1][31:0]);
+      check_flags(FLAG_WRITTEN, "after a u_pinv write with enable clear");
+      clear_flags();
+    end
+    if ((ctrl_writes_since_ring_reset + 2) % 2 != int'(odd)) ring_write(ADDR_CTRL, CTRL_DEFAULT);
+    set_ctrl_settled(CTRL_RUN);
+    ring_write(ADDR_PINV + 11'(word), pinv_mem[word][31:0] ^ 32'h7FFF_7FFF);
+    check_flags(FLAG_REFUSED, "after a u_pinv write with enable set");
+    set_ctrl_settled(32'h0000_0A20);
+    note($sformatf("%0d CTRL writes and %0d u_pinv writes before the ring resets with clk stopped", ctrl_writes_since_ring_reset,
+                   pinv_writes_since_ring_reset));
+    if (ctrl_writes_since_ring_reset % 2 != int'(odd) || pinv_writes_since_ring_reset % 2 != int'(odd))
+      fail("register write parity not as planned");
+
+    assert_core_reset(0.36, 1'b1);
+    wait_core_in_reset();
+    core_wait(2);
+    stop_core_clock();
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      string what;
+      if (pulse == int'(odd)) begin
+        what = "long ring reset";
+        assert_ring_reset();
+        ring_wait(5);
+        release_ring_reset();
+      end else begin
+        what = "short ring reset pulse";
+        ring_reset_pulse(1.0, 4.0);
+      end
+      ring_read_check(ADDR_CTRL, CTRL_DEFAULT, $sformatf("CTRL after a %s with clk stopped (%s)", what, parity));
+      check_flags(32'h0, $sformatf("after a %s with clk stopped (%s)", what, parity));
+    end
+    ring_wait(20);
+    restart_core_clock();
+
+    push_burst(1);
+    core_wait(RESET_MIN_CYCLES + 3);
+    release_core_reset(0.58, released);
+    check_first_access(released, $sformatf("after ring resets with clk stopped (%s)", parity));
+    ring_read_check(ADDR_CTRL, CTRL_DEFAULT, $sformatf("CTRL after clk ran again (%s)", parity));
+    check_flags(32'h0, $sformatf("after clk ran again (%s)", parity));
+    admitted = adm_count;
+    core_wait(300);
+    if (adm_count != admitted) fail($sformatf("burst admitted after ring resets with clk stopped (%s) before CTRL.enable was written 1", parity));
+    set_enable();
+    wait_drained(20000);
+    ring_write(ADDR_CTRL, CTRL_DEFAULT);
   endtask
 
   task automatic run_pinv_collision();
@@ -1626,15 +1771,15 @@ module gorse_eq_tb;
     id_pinv = post_write(ADDR_PINV + 11'(64 * tsc + 3), pinv_mem[64 * tsc + 3][31:0] ^ 32'h7FFF_7FFF);
     while (frame_first_edge[id_ctrl] < 0) @(ring_tick);
     effect_time = ring_phase_ns + real'(frame_first_edge[id_ctrl] + FRAME_BITS - 1) * ring_period_ns;
-    planned = longint'($ceil(effect_time / period_ns));
+    planned = longint'($ceil((effect_time - core_phase_ns) / period_ns));
     release_last_edge = planned;
     note($sformatf("CTRL.enable cleared at %0.3f ns, burst 1 last sample offered for core edge %0d", effect_time, planned));
     wait_admissions(2, 2000);
     if (adm_edge[1] != planned) fail($sformatf("burst 1 admitted at edge %0d, planned %0d", adm_edge[1], planned));
     hold_last = 1'b0;
     ring_wait_frame(id_pinv);
-    note($sformatf("u_pinv write reached the node %0.0f core cycles after the admission", (frame_end_time[id_pinv] - real'(adm_edge[1]) * period_ns) / period_ns));
-    if ((frame_end_time[id_pinv] - real'(adm_edge[1]) * period_ns) / period_ns > 280.0) fail("collision write landed outside the estimator slot; bench timing wrong");
+    note($sformatf("u_pinv write reached the node %0.0f core cycles after the admission", (frame_end_time[id_pinv] - core_edge_time(adm_edge[1])) / period_ns));
+    if ((frame_end_time[id_pinv] - core_edge_time(adm_edge[1])) / period_ns > 280.0) fail("collision write landed outside the estimator slot; bench timing wrong");
     check_flags(FLAG_REFUSED, "after a write in the estimator slot");
     clear_flags();
 
@@ -1759,8 +1904,80 @@ module gorse_eq_tb;
       else if (flags == FLAG_WRITTEN && !shown)
         fail($sformatf("rst_n %0d cycles after a u_pinv write: FLAGS says written, but the next burst shows the loaded word", k));
     end
+    writes_around_release(bursts);
     wait_drained(20000);
     final_checks(bursts, bursts * PSK8_BEATS);
+  endtask
+
+  // U_PINV WRITES AROUND A CORE RESET RELEASE
+  // CTRL.enable stays set through core resets, so a write is refused at once while the ring sees the core in
+  // reset, and by the core once the ring has sent CTRL there again. offset is the time from the rise of
+  // rst_n to the ring_clk edge that receives the write's 44th bit, in ring cycles. Every fourth write is
+  // followed by a burst that shows whether u_pinv was changed, which any write since the last burst may
+  // have done.
+  task automatic writes_around_release(inout int bursts);
+    logic [31:0] changed;
+    bit written;
+    string group;
+    changed = pinv_mem[RESET_WORD][31:0] ^ RESET_CHANGE;
+    set_ctrl_settled(CTRL_RUN);
+    written = 1'b0;
+    group = "";
+    for (int i = 0; i < 19; i++) begin
+      real offset;
+      real rise;
+      real in_period;
+      int width;
+      int id;
+      int burst;
+      bit shown;
+      logic [31:0] flags;
+      real captured;
+      offset = -2.2 + 0.7 * real'(i);
+      width = RESET_MIN_CYCLES + 2 + i % 4;
+      while (out_burst < adm_count) @(core_tick);
+      id = post_write(ADDR_PINV + 11'(RESET_WORD), changed);
+      while (frame_first_edge[id] < 0) @(ring_tick);
+      rise = ring_phase_ns + real'(frame_first_edge[id] + FRAME_BITS - 1) * ring_period_ns - offset * ring_period_ns;
+      in_period = rise - core_phase_ns - $floor((rise - core_phase_ns) / period_ns) * period_ns;
+      if (in_period < 0.5) rise = rise + 0.5;
+      if (in_period > period_ns - 0.5) rise = rise - 0.5;
+      core_reset_pulse(rise - real'(width) * period_ns, width);
+      ring_wait_frame(id);
+      core_wait(12);
+      ring_wait(5);
+      ring_read(ADDR_FLAGS, flags, captured);
+      note($sformatf("u_pinv write with its 44th bit %0.2f ring cycles after rst_n rose: FLAGS 0x%08h", offset, flags));
+      if (flags == FLAG_WRITTEN)
+        fail($sformatf("u_pinv write with its 44th bit %0.2f ring cycles after rst_n rose: FLAGS says written while CTRL.enable reads 1", offset));
+      else if (flags != FLAG_REFUSED)
+        fail($sformatf("u_pinv write with its 44th bit %0.2f ring cycles after rst_n rose: FLAGS 0x%08h, expected refused", offset, flags));
+      ring_write(ADDR_FLAGS, 32'hFFFF_FFFF);
+      if (flags == FLAG_WRITTEN) written = 1'b1;
+      group = {group, $sformatf(" %0.2f", offset)};
+      if (i % 4 != 3 && i != 18) continue;
+
+      ring_read_check(ADDR_CTRL, CTRL_RUN, "CTRL after u_pinv writes around a core reset release");
+      next_alternate = RESET_CHANGED_WORD;
+      next_alternate_wrong = !written;
+      next_alternate_text = $sformatf("no FLAGS.written after the u_pinv writes at offsets%s, but the next burst shows the changed word", group);
+      burst = adm_count;
+      push_burst(RESET_TRUE_WORD);
+      wait_admissions(burst + 1, 4000);
+      bursts = bursts + 1;
+      while (out_burst <= burst) @(core_tick);
+      shown = adm_main_differs[burst] && !adm_alternate_differs[burst];
+      if (written && !shown)
+        fail($sformatf("FLAGS.written after a u_pinv write at offsets%s, but the next burst shows the loaded word", group));
+      written = 1'b0;
+      group = "";
+      if (shown) begin
+        set_ctrl_settled(CTRL_DEFAULT);
+        write_true_word();
+        set_ctrl_settled(CTRL_RUN);
+      end
+    end
+    set_ctrl_settled(CTRL_DEFAULT);
   endtask
 
   // A ring reset around the due admission of a waiting burst. Up to the third core edge after ring_rst_n
@@ -1802,7 +2019,7 @@ module gorse_eq_tb;
       while (core_edge < due - dues[i]) @(core_tick);
       if (track_count != BURST_SAMPLES - 1)
         fail($sformatf("bench timing: burst not waiting at its last sample before ring reset %0d (%0d)", i, track_count));
-      wait_until((real'(core_edge) + 0.55) * period_ns);
+      wait_until(core_edge_time(core_edge) + 0.55 * period_ns);
       first_low = core_edge + 1;
       choice_edge = first_low + 3;
       ring_reset_now();
@@ -1822,7 +2039,52 @@ module gorse_eq_tb;
       shift = next_shift;
     end
     wait_drained(20000);
+    for (int writes = 1; writes <= 2; writes++) begin
+      core_reset_ring_stopped(writes);
+      count = count + 1;
+      wait_drained(20000);
+    end
     final_checks(count, count * PSK8_BEATS);
+  endtask
+
+  // A core reset while ring_clk is stopped, with CTRL.enable set and soft_shift 6, after one or two CTRL
+  // writes. The core's copy of CTRL stays at its reset value until ring_clk runs again and the ring sends
+  // CTRL, so the waiting burst must be admitted only then, within the interface's bound, and with soft_shift
+  // 6. STATUS, which carried the bursts before the reset, must then show the restarted counters.
+  task automatic core_reset_ring_stopped(input int writes);
+    longint released;
+    int admitted;
+    real bound;
+    if (writes > 1) ring_write(ADDR_CTRL, 32'h0000_0001);
+    set_ctrl_settled(32'h0000_0061);
+    note($sformatf("%0d CTRL writes since the last ring reset before the core reset with ring_clk stopped", ctrl_writes_since_ring_reset));
+    ring_read_check(ADDR_STATUS, {6'h0, 1'b1, 1'b0, 8'd0, 16'(bursts_since_reset)}, "STATUS before the core reset with ring_clk stopped");
+    stop_ring_clock();
+    assert_core_reset(0.47, 1'b1);
+    wait_core_in_reset();
+    push_burst(RESET_FIRST_SHIFT + 1);
+    core_wait(RESET_MIN_CYCLES + 2);
+    release_core_reset(0.52, released);
+    check_first_access(released, "after a core reset with ring_clk stopped");
+    admitted = adm_count;
+    core_wait(400);
+    if (adm_count != admitted)
+      fail($sformatf("burst admitted at edge %0d, %0d edges after rst_n was first sampled high, with ring_clk stopped since before the core reset",
+                     adm_edge[admitted], adm_edge[admitted] - released));
+    else if (track_count != BURST_SAMPLES - 1)
+      fail($sformatf("bench timing: burst not waiting at its last sample with ring_clk stopped (%0d)", track_count));
+
+    restart_ring_clock();
+    epoch_time = ring_restart_time;
+    enable_change_time = ring_restart_time;
+    wait_admissions(admitted + 1, 2000);
+    bound = ring_restart_time + 8.0 * ring_period_ns + 22.0 * period_ns;
+    note($sformatf("burst admitted %0.1f core cycles after ring_clk ran again", (core_edge_time(adm_edge[admitted]) - ring_restart_time) / period_ns));
+    if (core_edge_time(adm_edge[admitted]) > bound)
+      fail($sformatf("burst admitted at edge %0d, %0.1f ns after ring_clk ran again; CTRL must reach the core's copy within 20 core and 8 ring cycles",
+                     adm_edge[admitted], core_edge_time(adm_edge[admitted]) - ring_restart_time));
+    wait_until(ring_restart_time + 85.0 * period_ns + 13.0 * ring_period_ns);
+    ring_read_check(ADDR_STATUS, {6'h0, 1'b1, 1'b1, 8'd0, 16'd0}, "STATUS after ring_clk ran again");
   endtask
 
   task automatic run_ring();
