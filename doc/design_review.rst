@@ -241,15 +241,18 @@ parity of every toggle through a core reset were worked through and held.
 ===== ======== ================================= ================================ =================================
 ID    Severity Failing case                      Fix                              Covered by
 ===== ======== ================================= ================================ =================================
-X1    high     A core reset while ``ring_clk``   The ring catches rst_n with a    no test yet (open)
-               is stopped is never seen by the   synchronizer that asserts
+X1    high     A core reset while ``ring_clk``   The ring catches rst_n with a    bench run reset_admit (core
+               is stopped is never seen by the   synchronizer that asserts        reset with ring_clk stopped)
                ring, which then never sends      asynchronously and samples its
                CTRL again: the core's copy stays output as data, so CTRL is sent
                at its reset value while CTRL     again once ``ring_clk`` runs.
-               reads enabled.
-X2    high     A ring reset while ``clk`` is     ``clk`` stops only with rst_n    no test yet (open)
-               stopped clears the ring's toggles low, so the core is reset before
-               but not the core's, so the core   it leaves the stop. The ring
+               reads enabled.                    The core's end of the crossing
+                                                 keeps its parity through a core
+                                                 reset, so the copy waits for
+                                                 that resend.
+X2    high     A ring reset while ``clk`` is     ``clk`` stops only with rst_n    bench run reset_ring (ring
+               stopped clears the ring's toggles low, so the core is reset before resets with clk stopped, both
+               but not the core's, so the core   it leaves the stop. The ring     toggle parities)
                can take a false request, a false takes an answer only for a
                answer or a stale CTRL copy.      pending request and a status
                                                  copy only while it sees the core
@@ -269,8 +272,8 @@ X5    medium   A status copy sent just after a   The status timer runs through a
                resend next to a CTRL write, can  cycles apart. A CTRL write in    core reset); the torn load needs
                change a held word while the      progress takes the place of the  path delays that RTL simulation
                other domain loads it.            resend.                          does not have
-X6    low      For a few ring cycles after a     The note gives the refusal       no test yet (open)
-               core reset the ring refuses pinv  window, and the ring passes no
+X6    low      For a few ring cycles after a     The note gives the refusal       bench run reset_pinv (19 writes
+               core reset the ring refuses pinv  window, and the ring passes no   around a core reset release)
                writes, and a request sent just   pinv write to the core before it
                before the CTRL resend was        has sent CTRL again.
                decided with the copy clear.

@@ -258,7 +258,7 @@ others  reserved     read as written
 ======= ============ ========================================================
 
 The core works from its own copy of CTRL. A CTRL write reaches that copy
-within 20 core cycles and 8 ring cycles of the ``ring_clk`` edge that
+within 8 ring cycles plus 20 core cycles of the ``ring_clk`` edge that
 receives the frame's 44th bit. After a reset of either domain the ring sends
 CTRL to the core again once both domains are out of reset, and the copy
 equals CTRL within the same time of the later reset release. A CTRL write

@@ -143,21 +143,21 @@ Open. `signoff/pending` lists the power goal of both levels.
   all (the last one allowed took back a 0.23 ns miss that the round after
   the antenna repair had made), and its electrical group failed on the
   fanout of `u_rsse_gate/u_cell/GCLK` (10, limit 8). The mend (24fd803) is
-  proved only at the tree stage. The bench runs added after a54c102 have
+  proved only at the tree stage. The core's end of the CTRL crossing
+  changed after r26 (fb0cb8d), and the bench runs added after a54c102 have
   not run on a netlist, and its DRC had not ended when this was written.
-- Three findings of the reset crossing review (`doc/design_review.rst`,
-  X1, X2 and X6: a core reset with `ring_clk` stopped, a ring reset with
-  `clk` stopped, pinv writes just after a core reset) are mended in the RTL
-  but have no bench test yet. X3 and X5 rest on reasoning, since their
-  races need metastability or path delays that RTL simulation lacks.
-- Mutant survivors on this RTL: four of 30 and two of 20. Three
-  (`eq_acs` start terms and two in `eq_solve`) are those of
+- Two findings of the reset crossing review (`doc/design_review.rst`, X3
+  and X5) rest on reasoning, since their races need metastability or path
+  delays that RTL simulation lacks. X1, X2 and X6 have bench checks; the
+  check of X1 failed on the first mend, whose core reset cleared the core's
+  end of the CTRL crossing, and passes on the second (fb0cb8d).
+- Mutant survivors on this RTL (fb0cb8d): three of 30 and two of 20.
+  Three (`eq_acs` start terms and two in `eq_solve`) are those of
   `runs/r11_solver_tree.rst`. The survivor in `eq_sched` loads the RSSE's
   payload in every back-stage cycle but its start, where it holds the same
   value, and the one in `eq_ring` lets the bit count of a frame over 64 bits
-  wrap, which no output shows. The one in the ring reset synchronizer's test
-  bypass shows only with `test_mode` high, where the bench has no check
-  yet.
+  wrap, which no output shows. A survivor in the ring reset synchronizer's
+  test bypass is caught since the bench's test-mode check.
 - The reset check runs on the RTL as converted to plain Verilog by Yosys,
   since Icarus 13 cannot parse parts of the RTL.
 - The second stepping's sign-off inside `make signoff`: in r22 and r23
