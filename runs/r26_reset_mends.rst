@@ -70,12 +70,25 @@ buffers. Run again from r26's placement (6 threads), the tree stage had no
 clock net over eight loads, with two feeders, and setup in func and capture
 of -0.005 ns against r26's -0.009 ns. No routed run has that change yet.
 
+gorse_eq's verdict::
+
+  SIGNOFF FAIL gorse_eq (not signed off): 26 passed; failed: electrical, goals, record; not applicable: lock, frozen, rebuilt, levels, faults
+
 Passed: design, size, structure, bench, crossings (the two sampled resets
 and CTRL's held word as listed), coverage, equiv, rtl, gatesim, mutants,
-grid, placement, antenna, parasitics, slack, corners, clocks, sdc,
-constrained, exceptions (the ``ring_rst_n`` bound to clk matches paths
-through the node's reset synchronizer), routing, macros, power, ir and lvs.
-The DRC decks had not all ended when this was written.
+grid, placement, antenna, parasitics, slack (setup +0.102 ns, hold
++0.051 ns), corners, clocks, sdc, constrained, exceptions (the
+``ring_rst_n`` bound to clk matches paths through the node's reset
+synchronizer), routing, macros, power, ir, lvs and drc (every deck 0, in
+9,752 s). The goals group met the power goal and failed only because
+``signoff/pending`` still listed it::
+
+  fail pending/power_mw: nothing fails under the pending row gorse_eq:goals:power_mw: remove the row
+
+The record group compared the run with r23's ``runs/signoff.csv``, which
+this run did not renew: power (28.47 against 40.1 mW), cell area, wire
+length and the timed endpoints (99,908 against 86,385, since shift now
+times ``scan_en``) differ by more than its margins.
 
 Shift mode now times ``scan_en``. Its worst setup path at slow starts at
 ``scan_en`` and ends at ``u_ring/request_data[26]`` with 20.81 ns to spare
@@ -101,3 +114,5 @@ Not checked
 - No routed run has the tree fanout mend of 24fd803.
 - The memory in use peaked at 39,135 MiB by 08:45, with a tree-stage run
   beside both sign-offs.
+- The second stepping's sign-off and the own checks after the base's had
+  not ended when this was written.

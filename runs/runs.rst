@@ -63,9 +63,9 @@ r26  a54c102   GDS, sign-off  +0.102   0          +0.05     0        n/a   117,0
 
 Cells are the synthesized count for synthesis runs and the placed count
 (with buffers and ties) for later stages. Area includes the 0.77 mm2 of SRAM.
-r26 is a trial at 8 threads whose sign-off ran without --record; its
-electrical group failed (r26 record) and its DRC had not ended when the row
-was written. r25 is timed by the sign-off command's timing reports, read before its
+r26 is a trial at 8 threads whose sign-off ran without --record; it failed
+electrical, goals (a pending row of a met goal) and record (r26 record),
+with DRC 0. r25 is timed by the sign-off command's timing reports, read before its
 verdict. r06, r09, r11, r12 and r14 are timed by the sign-off command on extracted
 parasitics with propagated clocks (r14 by its timing groups only), r07 by the flow after the tree (flow constraints, clocks
 propagated), r08 after placement with ideal clocks, r10 by the flow after the
