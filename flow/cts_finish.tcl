@@ -91,18 +91,33 @@ proc ::mend_long_clock_wires {leaf_pins} {
         if {$length < 2 * $reach} {
           continue
         }
-        set count [expr {max(1, int(ceil(double($length) / $step)))}]
+        # A driver of the smallest size, such as a clock gate, gets its first
+        # chain buffer within reach. A longer first hop routed round an SRAM
+        # can pass the second stepping's 0.8 ns of slew, which its ECO cannot
+        # mend in the frozen tree.
+        set start 0.0
+        if {[regexp {_1$} [[[$driver getInst] getMaster] getName]]} {
+          set start [expr {double($reach) / $length}]
+        }
+        set count [expr {max(1, int(ceil((1.0 - $start) * $length / $step)))}]
         # A lone buffer or gate of the tree is reached with the last chain
         # buffer one step short of it, not beside it
         set spacing $count
         if {[llength $group] == 1 && [regexp {^sg13g2_(buf|inv|slgcp)_} [[[[lindex $group 0] getInst] getMaster] getName]]} {
           set spacing [expr {$count + 1}]
         }
+        if {$start > 0.0} {
+          incr count
+          incr spacing
+        }
         set feed $net
         for {set index 1} {$index <= $count} {incr index} {
           set buffer_name "clock_wire_buffer_[incr ::clock_wire_buffers]"
           set buffer [odb::dbInst_create $block $chain_master $buffer_name]
           set fraction [expr {double($index) / $spacing}]
+          if {$start > 0.0} {
+            set fraction [expr {$index == 1 ? $start : $start + (1.0 - $start) * ($index - 1) / ($spacing - 1)}]
+          }
           $buffer setLocation [expr {int($driver_x + $fraction * ($centre_x - $driver_x))}] [expr {int($driver_y + $fraction * ($centre_y - $driver_y))}]
           $buffer setPlacementStatus PLACED
           set buffer_net [odb::dbNet_create $block "${buffer_name}_clk"]
