@@ -298,6 +298,12 @@ the flow's tree builder works only below the spine's taps
   A group that comes more than 0.2 ns late takes its clock through
   sg13g2_buf_8 stages of its own from the unit gate's driver or the tap, and
   an early group is padded at its entry.
+- A clock net whose far loads see over 0.18 ns of slew at slow has its
+  loads grouped within 150 um, and a group over 300 um from the driver is
+  fed through sg13g2_buf_8 stages about 500 um apart. Behind a drive-1
+  driver, such as a clock gate, the first stage stands 150 um from it,
+  since a longer first wire can pass the second stepping's 0.8 ns once
+  routed, where its ECO may not change the tree.
 - The taps are padded until the mean clock arrival of each tap's registers
   meets that of the latest tap, and each SRAM tap until its clock pins lead
   that arrival by 0.4 ns. A pad is a sg13g2_buf_1 stage. Its delay at slow

@@ -92,9 +92,9 @@ proc ::mend_long_clock_wires {leaf_pins} {
           continue
         }
         # A driver of the smallest size, such as a clock gate, gets its first
-        # chain buffer within reach. A longer first hop routed round an SRAM
-        # can pass the second stepping's 0.8 ns of slew, which its ECO cannot
-        # mend in the frozen tree.
+        # chain buffer within reach. A longer first hop can pass the second
+        # stepping's 0.8 ns of slew once routed, which its ECO cannot mend in
+        # the frozen tree.
         set start 0.0
         if {[regexp {_1$} [[[$driver getInst] getMaster] getName]]} {
           set start [expr {double($reach) / $length}]

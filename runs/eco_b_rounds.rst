@@ -285,3 +285,32 @@ Share of instances changed          0.01%
 Its sign-off failed electrical on the fanout of ``u_rsse_gate/u_cell/GCLK``
 (10 against 8), a pin of the frozen clock tree that the base had left so
 (``runs/r26_reset_mends.rst``).
+
+r27 base (clean run of 269749c)
+-------------------------------
+
+One ECO run on the base of r27, the clean closing run of the reset and
+schedule mends with release 1.1's tree (``runs/r27_closing.rst``), inside
+its ``make signoff``. Its repair took all three rounds that the script
+allows (25, 5 and 0 cells changed), 68 minutes in all:
+
+=================================== ==================
+Figure                              r27 base
+=================================== ==================
+Hold buffers, before / after        2.75% / 2.76%
+Setup WNS at slow, before / after   +0.013 / +0.101 ns
+Setup WNS at fast, before / after   +3.240 / +3.247 ns
+Hold WNS at slow, before / after    +0.035 / +0.039 ns
+Hold WNS at fast, before / after    +0.019 / +0.031 ns
+Transitions over 0.8 ns, before     108
+Transitions over 0.8 ns, after      2
+Cells added, resized, moved         15, 16, 9
+Share of instances changed          0.03%
+=================================== ==================
+
+The two transitions left are the clock gate ``u_bb2/_3_`` and the chain
+buffer that it drives over 363 um of wire (0.856 and 0.859 ns at slow), in
+the frozen tree, so no round could mend them and the second stepping's
+sign-off failed electrical on them. The base's tree stage now places the
+first buffer of such a chain within 150 um of a drive-1 driver (commit
+7ebf3bb), which the next clean run carries. This is not a closing round.

@@ -59,11 +59,14 @@ r23  8182de6   GDS, sign-off  +0.062   0          +0.05     0        0     115,7
 r24  12addff   clock tree     -0.013   n/a        +0.04     n/a      n/a   115,807    n/a        r24_clock_power.rst
 r25  60b5fef   GDS, timing    +0.072   0          +0.05     0        n/a   116,796    n/a        r25_routed_tree.rst
 r26  a54c102   GDS, sign-off  +0.102   0          +0.05     0        n/a   117,015    n/a        r26_reset_mends.rst
+r27  269749c   GDS, sign-off  +0.013   0          +0.04     0        0     117,369    2.62       r27_closing.rst
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 
 Cells are the synthesized count for synthesis runs and the placed count
 (with buffers and ties) for later stages. Area includes the 0.77 mm2 of SRAM.
-r26 is a trial at 8 threads whose sign-off ran without --record; it failed
+r27, a clean ``make signoff`` of 269749c, signs off gorse_eq with the mends
+of release 1.0's faults; its second stepping failed electrical on one clock
+net (r27 record). r26 is a trial at 8 threads whose sign-off ran without --record; it failed
 electrical, goals (a pending row of a met goal) and record (r26 record),
 with DRC 0. r25 is timed by the sign-off command's timing reports, read before its
 verdict. r06, r09, r11, r12 and r14 are timed by the sign-off command on extracted
