@@ -311,6 +311,8 @@ Share of instances changed          0.03%
 The two transitions left are the clock gate ``u_bb2/_3_`` and the chain
 buffer that it drives over 363 um of wire (0.856 and 0.859 ns at slow), in
 the frozen tree, so no round could mend them and the second stepping's
-sign-off failed electrical on them. The base's tree stage now places the
+sign-off failed electrical on them. It passed 27 groups, frozen (0 changes)
+and the ECO goal (0.033%) among them, and failed rtl inside the run, which
+passed when run again alone (``runs/r27_closing.rst``). The base's tree stage now places the
 first buffer of such a chain within 150 um of a drive-1 driver (commit
 7ebf3bb), which the next clean run carries. This is not a closing round.

@@ -66,7 +66,7 @@ Cells are the synthesized count for synthesis runs and the placed count
 (with buffers and ties) for later stages. Area includes the 0.77 mm2 of SRAM.
 r27, a clean ``make signoff`` of 269749c, signs off gorse_eq with the mends
 of release 1.0's faults; its second stepping failed electrical on one clock
-net (r27 record). r26 is a trial at 8 threads whose sign-off ran without --record; it failed
+net and rtl, which passed alone (r27 record). r26 is a trial at 8 threads whose sign-off ran without --record; it failed
 electrical, goals (a pending row of a met goal) and record (r26 record),
 with DRC 0. r25 is timed by the sign-off command's timing reports, read before its
 verdict. r06, r09, r11, r12 and r14 are timed by the sign-off command on extracted

@@ -30,10 +30,10 @@ gorse_eq passed: SIGNOFF PASS on every group, with DRC 0 and LVS clean,
 and every own check passed on its database. gorse_eq_b, the second
 stepping's ECO on that base, failed the electrical group on one clock net
 of the frozen tree, whose slew at slow reads 0.856 and 0.859 ns against
-0.8 ns. Commit 7ebf3bb mends the cause in the base's tree stage. That mend
+0.8 ns, and the rtl group, which passed when run again alone. Commit 7ebf3bb mends the cause in the base's tree stage. That mend
 is checked at the tree stage only, since no run of 7ebf3bb or later has
 been made. Every figure in the table comes from r27, and
-`runs/signoff.csv` holds its figures of gorse_eq.
+`runs/signoff.csv` is its record.
 
 | Target | Specification | gorse_eq (r27) | gorse_eq_b (r27) | Source |
 |---|---|---|---|---|
@@ -49,13 +49,13 @@ been made. Every figure in the table comes from r27, and
 | Setup at typical and fast, shift | met | +2.30 ns, +3.24 ns, shift +21.85 ns (`scan_en` timed) | +2.31 ns, +3.25 ns, shift +21.86 ns | r27 sign-off |
 | Hold, all modes | no violation (40 ps; 60 ps for gorse_eq_b) | +0.039 ns (fast), +0.055 ns (slow) | +0.031 ns (fast), +0.039 ns (slow), 60 ps uncertainty | r27 sign-off |
 | Max transition | 1.2 ns (0.8 ns for gorse_eq_b) | met (electrical group) | **missed**: 0.859 ns at `clock_wire_buffer_173/A` and 0.856 ns at `u_bb2/_3_/GCLK`; 108 over 0.8 ns before the ECO, 2 after | r27 sign-off |
-| Clock slew at typical | 150 ps | 104.2 ps | sign-off not ended when this was written | r27 sign-off |
+| Clock slew at typical | 150 ps | 104.2 ps | 102.5 ps | r27 sign-off |
 | Port skew | 0.5 ns | 0.43 ns at slow (sign-off, 151 port registers); 0.28 / 0.16 / 0.10 ns from the mean at slow / typical / fast (139 port registers) | same tree | r27 sign-off; `make clock-report` |
 | SRAM clock lead | about 0.4 ns at slow | **below plan for u_scratch**: -0.10 to 0.41 ns at slow, the others 0.19 to 0.41 ns | same tree | r27, `make clock-report` |
 | Hold buffers | within 8% of cell area | 2.75% (3,126 cells) | 2.76% (`make eco-b`) | r27, `make check-layout` and `make eco-b` |
 | ECO allowance | at most 3% of instances | | 0.03% | r27, `make eco-b` |
-| Static IR drop | 3% per rail | 0.12% VDD, 0.06% VSS | sign-off not ended when this was written | r27 sign-off, sources at a 150 um chip TopMetal2 pitch |
-| DRC, LVS | clean | DRC 0 on every deck, LVS clean | LVS clean; DRC not ended when this was written | r27 sign-off |
+| Static IR drop | 3% per rail | 0.12% VDD, 0.06% VSS | 0.12% VDD, 0.06% VSS | r27 sign-off, sources at a 150 um chip TopMetal2 pitch |
+| DRC, LVS | clean | DRC 0 on every deck, LVS clean | DRC 0 on every deck, LVS clean | r27 sign-off |
 | Global-route overflow | none | 0 | | r27 |
 | Power, workload at typical | release 1.1: at most 32.0 mW | 29.14 mW (10.57 mW in the clock network); release 1.0 40.1 mW (r23) | same tree as the base | r27 sign-off power group, `make power-roles` |
 
@@ -71,8 +71,9 @@ out together in r27, a clean `make signoff SIGNOFF_FLAGS=--record` of
 +0.013 ns, hold at fast +0.039 ns and 29.14 mW, so the power goal of
 release 1.1 is met on the base. The second stepping's ECO on that base
 left two transitions over 0.8 ns on one clock net of the frozen tree, and
-its sign-off failed electrical on them. Its other groups that had ended
-when this was written passed (frozen, slack, LVS and bench among them).
+its sign-off failed electrical on them. It passed 27 groups (frozen,
+slack, DRC and LVS among them) and also failed rtl, the proof against the
+RTL, which passed when run again alone on the same databases.
 The mend of the cause (7ebf3bb) needs a new clean run, after which both
 levels and release 1.1 can be signed off.
 
@@ -90,9 +91,8 @@ Closed:
   deck, LVS clean, and every own check passed on its database.
 - The order of the two sign-offs inside `make signoff`: in r27 the second
   stepping's sign-off started after the base's first DRC decks, and
-  memory in use peaked at 39,589 MiB of the machine's 48 GiB (logged up
-  to 19:40, with both sign-offs in their DRC decks), with no process
-  killed.
+  memory in use peaked at 39,589 MiB of the machine's 48 GiB (19:17, both
+  sign-offs in their DRC decks), with no process killed.
 - Specification (`doc/plan.rst`, `doc/interface.rst`), the design review
   table with three rounds, two reviews of the clock plan and the review of
   the reset crossings (`doc/design_review.rst`), integration notes for
@@ -149,8 +149,13 @@ below.
   pair, and the frozen tree leaves the ECO no way to mend that. 7ebf3bb places that
   buffer within 150 um of any drive-1 driver, checked at the tree stage on
   r27's placement only. No clean `make signoff` of 7ebf3bb or later has
-  run. `runs/signoff.csv` holds r27's rows of gorse_eq and still r23's of
-  gorse_eq_b.
+  run.
+- gorse_eq_b's rtl group failed inside r27's `make signoff`: after 2 h
+  45 min on a loaded machine it elaborated the RTL a second time and left
+  3,671 RTL registers without a partner, although the base's group had
+  paired the same names in 34 minutes. Run again alone on the same
+  databases (`signoff run signoff/gorse_eq_b.toml --only rtl`) it passed
+  in 512 s. The cause is not diagnosed.
 - The SRAM clock lead fell short of the plan in r27: `u_scratch` is clocked
   0.10 ns after the mean register leaf at slow, where the plan puts it
   about 0.4 ns ahead, and the other SRAMs lead by 0.19 to 0.41 ns. Hold at
@@ -176,10 +181,13 @@ below.
 - gorse_eq_b's clock slew at typical read 97.8 ps against the base's
   92.6 ps on an unchanged tree in r23; the ECO's rerouting near the clock
   wires is the likely cause, not traced.
-- Run time: r27's flow took 2 h 02 min with 14 threads and gorse_eq's
-  sign-off 2 h 56 min, 2 h 52 min of it in DRC (10,343 s). The flow runs with 14 threads by default
-  (`flow/config.mk`), the count of every recorded run since r20, since
-  results repeat exactly only at a fixed count.
+- Run time: r27 took 6 h 37 min from the clean checkout to the end of
+  both sign-offs and the own checks. The flow took 2 h 02 min with 14
+  threads, gorse_eq's sign-off 2 h 53 min (DRC 10,343 s), and the second
+  stepping's sign-off, on three cores, 3 h 16 min (DRC 11,729 s). The
+  flow runs with 14 threads by default (`flow/config.mk`), the count of
+  every recorded run since r20, since results repeat exactly only at a
+  fixed count.
 
 ## Tools
 
