@@ -210,12 +210,18 @@ Commit 7ebf3bb puts the first chain buffer of a drive-1 driver within
 that net no longer appears among the drive-1 clock drivers with a load
 beyond 140 um, and the farthest such load is 267 um (``u_sched``'s gate,
 0.31 ns on placement estimates, left alone as before since it is within
-300 um). The change is not yet routed. The next clean run carries it.
+300 um). That tree was then routed (global and detailed routing, 6
+threads, no route repair) and extracted with the kit's nominal rules. No
+clock net read over 0.45 ns at slow, where r27's own detailed-routed
+database read 0.707 ns on the gate's net by the same measure (sign-off's
+0.859 ns on the final database includes its 1.12 factor on capacitance).
+The next clean run carries the change through the whole flow.
 
 Not checked
 -----------
 
-- The fix of 7ebf3bb is proved at the tree stage only.
+- The fix of 7ebf3bb is checked on one routed trial without route repair,
+  ECO or sign-off.
 - The release runs (``--release``) were not made, since gorse_eq_b does not
   pass.
 - The cause of the second stepping's rtl failure inside the full run.

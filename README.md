@@ -30,9 +30,10 @@ gorse_eq passed: SIGNOFF PASS on every group, with DRC 0 and LVS clean,
 and every own check passed on its database. gorse_eq_b, the second
 stepping's ECO on that base, failed the electrical group on one clock net
 of the frozen tree, whose slew at slow reads 0.856 and 0.859 ns against
-0.8 ns, and the rtl group, which passed when run again alone. Commit 7ebf3bb mends the cause in the base's tree stage. That mend
-is checked at the tree stage only, since no run of 7ebf3bb or later has
-been made. Every figure in the table comes from r27, and
+0.8 ns, and the rtl group, which passed when run again alone. Commit
+7ebf3bb mends the clock net's cause in the base's tree stage, checked on
+one routed trial of r27's placement, and no clean run of 7ebf3bb or later
+has been made. Every figure in the table comes from r27, and
 `runs/signoff.csv` is its record.
 
 | Target | Specification | gorse_eq (r27) | gorse_eq_b (r27) | Source |
@@ -146,10 +147,11 @@ below.
   sign-off failed electrical on two pins of one clock net over 0.8 ns at
   slow (0.859 and 0.856 ns). The clock gate `u_bb2/_3_` (`sg13g2_slgcp_1`)
   drove the first buffer of its chain 363 um away, across the middle SRAM
-  pair, and the frozen tree leaves the ECO no way to mend that. 7ebf3bb places that
-  buffer within 150 um of any drive-1 driver, checked at the tree stage on
-  r27's placement only. No clean `make signoff` of 7ebf3bb or later has
-  run.
+  pair, and the frozen tree leaves the ECO no way to mend that. 7ebf3bb
+  places that buffer within 150 um of any drive-1 driver. On r27's
+  placement, routed without route repair, no clock net then reads over
+  0.45 ns at slow, where r27 read 0.707 ns on that net by the same
+  measure. No clean `make signoff` of 7ebf3bb or later has run.
 - gorse_eq_b's rtl group failed inside r27's `make signoff`: after 2 h
   45 min on a loaded machine it elaborated the RTL a second time and left
   3,671 RTL registers without a partner, although the base's group had
