@@ -61,10 +61,13 @@ r25  60b5fef   GDS, timing    +0.072   0          +0.05     0        n/a   116,7
 r26  a54c102   GDS, sign-off  +0.102   0          +0.05     0        n/a   117,015    n/a        r26_reset_mends.rst
 r27  269749c   GDS, sign-off  +0.013   0          +0.04     0        0     117,369    2.62       r27_closing.rst
 r28  c95abf7   GDS, sign-off  +0.106   0          +0.05     0        0     117,222    2.62       r28_closing.rst
+r29  413bf02   GDS, sign-off  +0.106   0          +0.05     0        0     117,222    2.62       r29_closing.rst
 ==== ========= ============== ======== ========== ========= ======== ===== ========== ========== =====================
 
 Cells are the synthesized count for synthesis runs and the placed count
 (with buffers and ties) for later stages. Area includes the 0.77 mm2 of SRAM.
+r29, a clean ``make signoff`` of 413bf02, repeats r28's base to the last
+digit and is the first clean run of the ECO's antenna mend (r29 record).
 r28, a clean ``make signoff`` of c95abf7, signs off gorse_eq again with
 the tree stage's mend of r27's clock net; its second stepping's ECO stopped
 on an antenna diode for a frozen clock net, and was run again with the

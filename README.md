@@ -23,7 +23,12 @@ middle. The picture is made by `make picture`.
 Release 1.0 (8182de6) is signed off at both levels by run r23
 (`runs/r23_closing.rst`, `doc/release.rst`).
 
-This commit is not signed off at both levels. Run r28
+This commit is not signed off at both levels yet. Run r29
+(`runs/r29_closing.rst`), a clean `make signoff SIGNOFF_FLAGS=--record` of
+413bf02, repeated r28's base to the last digit, SIGNOFF PASS included, and
+ran the second stepping's ECO inside the run without error. The second
+stepping's sign-off of r29 was still running when this commit was made.
+Run r28
 (`runs/r28_closing.rst`), one clean `make signoff SIGNOFF_FLAGS=--record`
 of commit c95abf7 with build/ empty and 14 threads, carries release 1.1's
 clock tree, the mends of the seven faults that release 1.0 carries
