@@ -344,3 +344,26 @@ Share of instances changed          0.02%
 No transition was left on the clock tree, which r27's base had left on
 one gate's net. The round's sign-off is in ``runs/r28_closing.rst``.
 
+
+r29 base (clean run of 413bf02)
+-------------------------------
+
+r29's base repeats r28's, and the ECO ran inside ``make signoff`` with the
+mend of 1739a69. Its two rounds gave the figures of r28's rerun by hand:
+
+=================================== ==================
+Figure                              r29 base
+=================================== ==================
+Hold buffers, before / after        2.70% / 2.70%
+Setup WNS at slow, before / after   +0.106 / +0.105 ns
+Setup WNS at fast, before / after   +3.185 / +3.185 ns
+Hold WNS at slow, before / after    +0.112 / +0.110 ns
+Hold WNS at fast, before / after    +0.034 / +0.034 ns
+Transitions over 0.8 ns, before     129
+Transitions over 0.8 ns, after      0
+Cells added, resized, moved         21, 3, 1
+Share of instances changed          0.02%
+=================================== ==================
+
+This is the closing round: gorse_eq_b passed sign-off on it
+(``runs/r29_closing.rst``).

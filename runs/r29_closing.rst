@@ -6,7 +6,8 @@ commit 413bf02 with build/ empty, 14 threads, started at 04:35 UTC on
 2026-12-25 with nothing else running. It is the first clean run that
 carries the ECO's antenna mend of 1739a69. Among the flow's files, 413bf02
 differs from r28's c95abf7 only in that mend, which acts on frozen nets in
-the ECO alone.
+the ECO alone. Both levels signed off: SIGNOFF PASS for gorse_eq and for
+gorse_eq_b, and every own check passed on each database.
 
 Flow
 ----
@@ -77,20 +78,54 @@ figures equal that rerun's::
   ECO after: hold violations 0, transition violations 0 (limit 0.80 ns), capacitance violations 0
   ECO cells: added 21, removed 0, resized 3, moved 1 of 117243 placed, 0.02% changed against the allowance of 3%
 
-The second stepping's sign-off started at 07:41 on three cores, once the
-base's first DRC decks had finished, and was still running when this
-record was first written. By 09:17 it had passed structure, crossings,
-equiv, frozen, antenna, bench, lvs, grid, coverage, placement, rtl
-(4,913 s, inside the loaded run), parasitics, electrical, slack and
-corners.
+The second stepping's sign-off ran from 07:41 to 10:16 on three cores,
+started once the base's first DRC decks had finished (DRC 9,220 s)::
+
+  PASS  frozen       5 of 5 items passed, 577 s
+  PASS  rtl          7 of 7 items passed, 4913 s
+  PASS  electrical   28 of 28 items passed, 5755 s
+  PASS  slack        57 of 57 items passed, 5762 s
+  PASS  clocks       24 of 24 items passed, 8694 s
+  PASS  gatesim      24 of 24 items passed, 8899 s
+  PASS  drc          3 of 3 items passed, 9220 s
+  PASS  mutants      2 of 2 items passed, 9307 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS gorse_eq_b: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Frozen read 0 changes of logic, pins, pin order, outline and clock tree.
+Setup at slow +0.1053 ns, typical +2.223 ns, fast +3.186 ns, shift
++22.15 ns. Hold with 60 ps of uncertainty +0.1100 ns at slow and
++0.0336 ns at fast. Worst data slew at slow 0.7979 ns against 0.8 ns
+(``route_detour28796/A``), worst capacitance 57.89 fF against 64 fF at
+``u_filt1/u_macro/A_DOUT[13]``, worst fanout 5. Port skew at slow
+0.477 ns, clock slew at typical 98.4 ps, static IR drop 0.113% on VDD,
+28.88 mW at the workload, the ECO goal 0.017% of the instances against
+3%, DRC 0 on every deck (862 rules) and LVS clean. The rtl group, which
+failed inside r27's loaded run, passed here inside a loaded run in
+4,913 s.
+
+Own checks on the ECO's database, both passed: ``make check-layout``
+(hold buffers 3,066 cells, 2.70% of the standard-cell area, ports on their
+edges) and the scan shift through all eight chains of its netlist.
+``make signoff`` ended at 10:20 with status 0.
 
 Memory
 ------
 
-Memory in use peaked at 39,827 MiB of 48,327 MiB at 08:38, while both
-sign-offs ran their DRC decks, and nothing was killed.
+With the two sign-offs of the run alone, memory in use peaked at
+39,827 MiB of 48,327 MiB at 08:38, while both ran their DRC decks. At
+09:19, once gorse_eq's sign-off had ended, a release run of gorse_eq
+(``--release -j 6``, own ``--out``) was started by hand beside the second
+stepping's sign-off, inside a memory cgroup capped at 20 GiB so that it
+could not take memory from the run. It reached the cap at 09:38, when the
+machine's memory in use read 44,340 MiB (the peak that ``make signoff``
+printed), and the kernel killed that release run inside its cgroup after
+15 groups had passed. The closing run lost nothing. A release run of
+gorse_eq needs more than 20 GiB at six cores.
 
 Not checked
 -----------
 
-- The release runs (``--release``).
+- The release runs (``--release``) of both levels. The one started
+  beside the run was killed, as above, and none was run after it.
+- ``make handoff`` was not run on r29's databases.

@@ -66,8 +66,9 @@ r29  413bf02   GDS, sign-off  +0.106   0          +0.05     0        0     117,2
 
 Cells are the synthesized count for synthesis runs and the placed count
 (with buffers and ties) for later stages. Area includes the 0.77 mm2 of SRAM.
-r29, a clean ``make signoff`` of 413bf02, repeats r28's base to the last
-digit and is the first clean run of the ECO's antenna mend (r29 record).
+r29, a clean ``make signoff`` of 413bf02, signs off both levels: its base
+repeats r28's to the last digit, and the ECO with the antenna mend of
+1739a69 runs inside it (r29 record).
 r28, a clean ``make signoff`` of c95abf7, signs off gorse_eq again with
 the tree stage's mend of r27's clock net; its second stepping's ECO stopped
 on an antenna diode for a frozen clock net, and was run again with the

@@ -9,10 +9,10 @@ It is implemented flat as `gorse_eq` in IHP SG13G2 at 117 MHz with twelve
 SRAM macros.
 
 
-![Routed layout of gorse_eq, run r28](doc/layout.png)
+![Routed layout of gorse_eq, run r29](doc/layout.png)
 
-Routed layout of gorse_eq from run r28 (clean `make signoff` of commit
-c95abf7), 2,991 x 1,508 um, one colour per unit. The RSSE (magenta) fills
+Routed layout of gorse_eq from run r29 (clean `make signoff` of commit
+413bf02), 2,991 x 1,508 um, one colour per unit. The RSSE (magenta) fills
 the east band with the traceback (red) inside it; the estimator (cyan) sits
 in the north-west lane by u_pinv, the solver (green) around the west
 burst-buffer pair and the FIR engine (yellow) along the south and in the
@@ -23,50 +23,39 @@ middle. The picture is made by `make picture`.
 Release 1.0 (8182de6) is signed off at both levels by run r23
 (`runs/r23_closing.rst`, `doc/release.rst`).
 
-This commit is not signed off at both levels yet. Run r29
-(`runs/r29_closing.rst`), a clean `make signoff SIGNOFF_FLAGS=--record` of
-413bf02, repeated r28's base to the last digit, SIGNOFF PASS included, and
-ran the second stepping's ECO inside the run without error. The second
-stepping's sign-off of r29 was still running when this commit was made.
-Run r28
-(`runs/r28_closing.rst`), one clean `make signoff SIGNOFF_FLAGS=--record`
-of commit c95abf7 with build/ empty and 14 threads, carries release 1.1's
-clock tree, the mends of the seven faults that release 1.0 carries
-(`doc/release.rst`, Known faults) and the tree stage's mend of r27's slow
-clock net. gorse_eq passed: SIGNOFF PASS on every group, with DRC 0 and LVS
-clean, and every own check passed on its database. The second stepping's
-ECO stopped inside that run on an antenna diode for a frozen clock net.
-With that mended (1739a69) it was run again on the same base and left no
-transition over 0.8 ns. Its sign-off was made without the DRC group, whose
-extra decks take about 2 h 40 min and were not run, so gorse_eq_b has no
-complete sign-off run on this base. The gorse_eq figures in the
-table come from r28 and its record in `runs/signoff.csv`. The gorse_eq_b
-figures come from r28's ECO and that partial sign-off, and its rows in
-`runs/signoff.csv` are still r27's.
+The design is signed off at both levels by run r29
+(`runs/r29_closing.rst`), one clean `make signoff SIGNOFF_FLAGS=--record`
+of commit 413bf02 with build/ empty and 14 threads: SIGNOFF PASS for
+gorse_eq (28 groups) and for gorse_eq_b (29 groups, frozen among them),
+DRC 0 on every deck and LVS clean at both, and every own check passed on
+each database. It carries release 1.1's clock tree and the mends of the
+seven faults that release 1.0 carries (`doc/release.rst`, Known faults).
+Later commits change only records and documents. The figures in the table
+come from r29 and its record in `runs/signoff.csv`.
 
-| Target | Specification | gorse_eq (r28) | gorse_eq_b (r28 ECO) | Source |
+| Target | Specification | gorse_eq (r29) | gorse_eq_b (r29) | Source |
 |---|---|---|---|---|
-| Latency | exactly 3,200 cycles | 3,200 | same RTL | r28 sign-off, bench |
-| Burst interval | at most 2,000 cycles | 1,700 | same RTL | r28 sign-off, bench workload run |
-| Soft bits | bit-exact with the model | bench and gate-level runs pass (12 runs) | bench and gate-level runs pass | r28 sign-off, bench and gatesim |
-| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same RTL | r28 sign-off |
-| Mutants | 85% (26 of 30), control 70% | 90% (27 of 30), 90% (18 of 20) | same RTL | r28 sign-off |
-| Cells | about 31,000 (estimate) | 87,313 synthesized, 82,198 logic cells placed (82,231 by the size check) | 21 added, 3 resized, 1 moved of 117,243 placed | r28, `make check-layout`; size check passes at 93,000 |
-| Outline | about 2:1, west to east | 2,990.88 x 1,508.22 um die, core 2.00:1 | same (frozen) | r28, `make check-layout` |
-| Starting utilization | 53% | 53.6% at floorplan, 59.4% routed | same | r28, `make check-layout` |
-| Setup at slow, func and capture | 117 MHz (8.547 ns) | +0.106 ns | +0.105 ns | r28 sign-off slack group |
-| Setup at typical and fast, shift | met | +2.22 ns, +3.19 ns, shift +22.14 ns (`scan_en` timed) | +2.22 ns, +3.19 ns, shift +22.15 ns | r28 sign-off |
-| Hold, all modes | no violation (40 ps; 60 ps for gorse_eq_b) | +0.054 ns (fast), +0.132 ns (slow) | +0.034 ns (fast), +0.110 ns (slow), 60 ps uncertainty | r28 sign-off |
-| Max transition | 1.2 ns (0.8 ns for gorse_eq_b) | met, worst 1.185 ns | met, worst 0.798 ns (`route_detour28796/A`); 129 over 0.8 ns before the ECO, none after | r28 sign-off electrical group |
-| Clock slew at typical | 150 ps | 98.4 ps | 98.4 ps | r28 sign-off |
-| Port skew | 0.5 ns | 0.48 ns at slow (sign-off, 151 port registers); 0.32 / 0.21 / 0.14 ns from the mean at slow / typical / fast (139 port registers) | same tree | r28 sign-off; `make clock-report` |
-| SRAM clock lead | about 0.4 ns at slow | 0.31 to 0.43 ns at slow | same tree | r28, `make clock-report` |
-| Hold buffers | within 8% of cell area | 2.70% (3,066 cells) | 2.70% (`make eco-b`) | r28, `make check-layout` and `make eco-b` |
-| ECO allowance | at most 3% of instances | | 0.02% | r28, `make eco-b` |
-| Static IR drop | 3% per rail | 0.12% VDD | 0.11% VDD | r28 sign-off, sources at a 150 um chip TopMetal2 pitch |
-| DRC, LVS | clean | DRC 0 on every deck, LVS clean | **DRC not run** on this base; LVS clean | r28 sign-off |
-| Global-route overflow | none | 0 | | r28 |
-| Power, workload at typical | release 1.1: at most 32.0 mW | 28.88 mW (10.52 mW in the clock network); release 1.0 40.1 mW (r23) | same tree as the base | r28 sign-off power group |
+| Latency | exactly 3,200 cycles | 3,200 | same RTL | r29 sign-off, bench |
+| Burst interval | at most 2,000 cycles | 1,700 | same RTL | r29 sign-off, bench workload run |
+| Soft bits | bit-exact with the model | bench and gate-level runs pass (12 runs) | bench and gate-level runs pass | r29 sign-off, bench and gatesim |
+| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same RTL | r29 sign-off |
+| Mutants | 85% (26 of 30), control 70% | 90% (27 of 30), 90% (18 of 20) | same RTL | r29 sign-off |
+| Cells | about 31,000 (estimate) | 87,313 synthesized, 82,198 logic cells placed (82,231 by the size check) | 21 added, 3 resized, 1 moved of 117,243 placed | r29, `make check-layout`; size check passes at 93,000 |
+| Outline | about 2:1, west to east | 2,990.88 x 1,508.22 um die, core 2.00:1 | same (frozen) | r29, `make check-layout` |
+| Starting utilization | 53% | 53.6% at floorplan, 59.4% routed | same | r29, `make check-layout` |
+| Setup at slow, func and capture | 117 MHz (8.547 ns) | +0.106 ns | +0.105 ns | r29 sign-off slack group |
+| Setup at typical and fast, shift | met | +2.22 ns, +3.19 ns, shift +22.14 ns (`scan_en` timed) | +2.22 ns, +3.19 ns, shift +22.15 ns | r29 sign-off |
+| Hold, all modes | no violation (40 ps; 60 ps for gorse_eq_b) | +0.054 ns (fast), +0.132 ns (slow) | +0.034 ns (fast), +0.110 ns (slow), 60 ps uncertainty | r29 sign-off |
+| Max transition | 1.2 ns (0.8 ns for gorse_eq_b) | met, worst 1.185 ns | met, worst 0.798 ns (`route_detour28796/A`); 129 over 0.8 ns before the ECO, none after | r29 sign-off electrical group |
+| Clock slew at typical | 150 ps | 98.4 ps | 98.4 ps | r29 sign-off |
+| Port skew | 0.5 ns | 0.48 ns at slow (sign-off, 151 port registers); 0.32 / 0.21 / 0.14 ns from the mean at slow / typical / fast (139 port registers) | 0.48 ns at slow (sign-off) | r29 sign-off; `make clock-report` |
+| SRAM clock lead | about 0.4 ns at slow | 0.31 to 0.43 ns at slow | same tree | r29, `make clock-report` |
+| Hold buffers | within 8% of cell area | 2.70% (3,066 cells) | 2.70% (`make eco-b`) | r29, `make check-layout` and `make eco-b` |
+| ECO allowance | at most 3% of instances | | 0.02% | r29, `make eco-b` |
+| Static IR drop | 3% per rail | 0.12% VDD | 0.11% VDD | r29 sign-off, sources at a 150 um chip TopMetal2 pitch |
+| DRC, LVS | clean | DRC 0 on every deck, LVS clean | DRC 0 on every deck, LVS clean | r29 sign-off |
+| Global-route overflow | none | 0 | | r29 |
+| Power, workload at typical | release 1.1: at most 32.0 mW | 28.88 mW (10.52 mW in the clock network); release 1.0 40.1 mW (r23) | 28.88 mW | r29 sign-off power group |
 
 ## Status
 
@@ -75,14 +64,13 @@ Release 1.0 (8182de6) is signed off at both levels by r23, with
 seven known faults that `doc/release.rst` lists.
 
 The mends of release 1.0's faults and release 1.1's clock tree are laid
-out together in r28, a clean `make signoff SIGNOFF_FLAGS=--record` of
-c95abf7. gorse_eq passed sign-off on every group there, as it did in r27,
-with setup at slow +0.106 ns, hold at fast +0.054 ns and 28.88 mW, so the
-power goal of release 1.1 is met on the base. The tree stage's mend
-(7ebf3bb) removed r27's slow clock net, and the second stepping's ECO left
-no transition over 0.8 ns. The ECO first stopped on a frozen clock net's
-antenna diode, and its mend (1739a69) has not yet run inside a clean
-`make signoff`. Run again alone without the DRC group, the second stepping's sign-off passed the other 28 groups on r28's base (SIGNOFF PARTIAL), frozen with 0 changes and rtl among them. Its DRC was not run on this base.
+out together in r29, a clean `make signoff SIGNOFF_FLAGS=--record` of
+413bf02, which signed off both levels. gorse_eq has setup at slow
++0.106 ns, hold at fast +0.054 ns and 28.88 mW, so the power goal of
+release 1.1 is met. The second stepping's ECO ran inside the run, left no
+transition over 0.8 ns, changed 0.02% of the instances and kept the tree
+frozen. Release 1.1 itself is not made yet, since its `--release` runs
+have not been made.
 
 The RTL was frozen at c024b81. Two registers that carry no information were
 removed after it (commit c8e62b4, the proof against the RTL gave the reason),
@@ -92,14 +80,17 @@ Known faults), each with a bench test that fails on release 1.0's RTL.
 
 Closed:
 
-- gorse_eq: SIGNOFF PASS in r23 (release 1.0, 8182de6), in r27 (269749c)
-  and in r28 (c95abf7, with every mend of release 1.0's faults, release
-  1.1's tree and the drive-1 chain mend), setup at slow +0.106 ns, hold
-  +0.054 ns at fast, DRC 0 on every deck, LVS clean, and every own check
-  passed on its database.
-- The second stepping's clock-net slew of r27: in r28 the ECO started from
-  129 transitions over 0.8 ns and left none (`runs/eco_b_rounds.rst`).
-- The SRAM clock lead: in r28 every SRAM clock leads the mean register
+- gorse_eq and gorse_eq_b: SIGNOFF PASS at both levels in r29 (413bf02),
+  DRC 0 on every deck and LVS clean at both, frozen with 0 changes, and
+  every own check passed on each database. gorse_eq passed before in r23
+  (release 1.0, 8182de6), r27 and r28.
+- The second stepping's clock-net slew of r27 and the ECO's stop on a
+  frozen clock net's antenna diode in r28: in r29 the ECO started from 129
+  transitions over 0.8 ns, left none, and connected its diodes without
+  error (`runs/eco_b_rounds.rst`).
+- gorse_eq_b's rtl group, which failed inside r27's loaded run, passed
+  inside r29's in 4,913 s.
+- The SRAM clock lead: in r29 every SRAM clock leads the mean register
   leaf by 0.31 to 0.43 ns at slow, `u_scratch` by 0.31 ns.
 - Specification (`doc/plan.rst`, `doc/interface.rst`), the design review
   table with three rounds, two reviews of the clock plan and the review of
@@ -115,72 +106,61 @@ Closed:
   and modes).
 - Self-checking testbench: twelve runs, among them `reset_pinv` and
   `reset_admit` for the reset races of release 1.0. All twelve passed on
-  the RTL and on gorse_eq's routed netlist of r28. Coverage and mutants
+  the RTL and on both routed netlists of r29. Coverage and mutants
   pass their bars and run in CI.
-- Shift mode times `scan_en` against its 10 ns budget (r28: 22.14 ns to
+- Shift mode times `scan_en` against its 10 ns budget (r29: 22.14 ns to
   spare at slow).
 - Synthesis keeps every RTL register under its own name, without state
   recoding or merged copies, and the proof against the RTL passes on the
   synthesized and the routed netlist (`runs/r15_register_names.rst`).
 - Scan: every flop scanned, eight chains stitched by placement;
   `make scan-shift` shifts through every chain of both routed netlists
-  (r28 base and ECO).
+  (r29 base and ECO).
 - Clock tree: a spine of our own from the clk pin to balanced taps, the
   flow's tree builder below the taps, lower gates balanced within each unit,
   no clock net over eight loads, the first chain buffer of a long clock
   wire within 150 um of a drive-1 driver, and the taps balanced again on
-  the extracted routing with the pad stage measured there (r28: 0.113 ns),
+  the extracted routing with the pad stage measured there (r29: 0.113 ns),
   with the SRAM clocks led by about 0.4 ns (`doc/plan.rst`, Clock tree).
 - Routing on Metal2 to Metal5 and a route repair stage on the extracted
   routed database that sizes setup in the sign-off's func and capture modes
   and repairs hold, slew and capacitance in rounds until nothing misses,
   then once more after the antenna repair when that repair's reroute has
-  left a miss (r28: three rounds and the antenna round, -0.462 to
+  left a miss (r29: three rounds and the antenna round, -0.462 to
   +0.106 ns).
-- Power: 28.88 mW at the sign-off's workload in r28, against the goal of
+- Power: 28.88 mW at the sign-off's workload in r29, against the goal of
   32.0 mW and release 1.0's 40.1 mW.
 - Hand-off views: `make handoff` writes GDS, abstract LEF, netlist, SPEF,
   the SDC of each mode and Liberty models per corner, each corner in a
   session of its own (`doc/integration.rst`). Release 1.0's views of both
   revisions were read in OpenSTA at slow and fast in every mode, and match
-  sign-off within 5 ps (`doc/release.rst`). No views of r27 or r28 were
-  built.
+  sign-off within 5 ps (`doc/release.rst`). No views of r27, r28 or r29
+  were built.
 - Own checks: floorplan and chains (CI), u_pinv reset paths (CI), layout
   figures, clock report at any corner, scan shift, four-state reset, N-wells
   around the SRAMs, each seen failing on a bad input.
 - No ECO or metal-change script of release 1.0 is left outside the build:
   the second stepping's ECO (`flow/eco_b.tcl`) runs on every new base.
 
-Open. `signoff/pending` is empty: nothing that a complete run has judged is
-missed, and the second stepping's DRC was not run.
+Open. `signoff/pending` is empty: nothing that a complete run has judged
+is missed.
 
-- gorse_eq_b has no complete sign-off on the mended design. In r28 its ECO
-  stopped inside `make signoff` (ODB-0373, a diode for a dont_touch clock
-  net), was mended in 1739a69 and run again by hand on the same base. A
-  sign-off of it started by hand with five cores beside the base's DRC was
-  killed by the kernel for lack of memory (48,025 MiB in use of 48,327).
-  Run again alone on 8 cores without the DRC group, it passed the other 28 groups (SIGNOFF PARTIAL, 03:42 to 04:04). Its DRC, whose extra decks take about 2 h 40 min, was not run on this base. Its worst data slew at slow is 0.798 ns against 0.8 ns.
-- The mend 1739a69 has run on one base only, by hand. A new clean
-  `make signoff` of 1739a69 or later is needed, after which both levels and
-  release 1.1 can be signed off.
-- gorse_eq_b's rtl group failed inside r27's `make signoff` after 2 h
-  45 min on a loaded machine: it elaborated the RTL a second time and left
-  3,671 RTL registers without a partner. Run again alone it passed in 512 s.
-  The cause is not diagnosed, and no complete run has shown since whether
-  it comes back under load.
-- Release 1.1 is not made: it needs both levels signed off by one clean
-  run, and the `--release` runs after it.
+- Release 1.1 is not made: the `--release` runs of both levels on r29's
+  databases are still to be made. One of gorse_eq started beside r29's
+  second sign-off in a 20 GiB memory cgroup was killed there by the kernel
+  (`runs/r29_closing.rst`, Memory). The hand-off views of r29 are not
+  built.
 - The routed spine balance counts every pad stage at the delay measured on
   the spine's own pads. In r27 the legalizer spread `u_scratch`'s five
   route pads over 52 um, each stage took 0.187 ns against 0.113 ns, and
   that SRAM was clocked 0.10 ns after the mean register leaf. r28 padded
-  that tap with fewer stages and led it by 0.31 ns, but the stages are
-  still not measured again after legalization.
-- The memory order of the two sign-offs has no margin. The r28 base
-  sign-off with the ECO's sign-off at five cores beside it reached the
-  machine's 48 GiB, and the Makefile's three cores were not run in r28.
-- gorse_eq's port skew at slow is 0.476 ns against 0.5 ns in r28 (r27:
-  0.430 ns).
+  that tap with fewer stages and led it by 0.31 ns, as did r29, but the
+  stages are still not measured again after legalization.
+- The memory order of the two sign-offs has a small margin: r29's two
+  sign-offs alone peaked at 39,827 MiB of 48,327 MiB.
+- gorse_eq's port skew at slow is 0.476 ns against 0.5 ns in r28 and r29
+  (r27: 0.430 ns), and gorse_eq_b's worst data slew 0.798 ns against
+  0.8 ns.
 - Two findings of the reset crossing review (`doc/design_review.rst`, X3
   and X5) rest on reasoning, since their races need metastability or path
   delays that RTL simulation lacks.
@@ -194,14 +174,16 @@ missed, and the second stepping's DRC was not run.
 - The reset check runs on the RTL as converted to plain Verilog by Yosys,
   since Icarus 13 cannot parse parts of the RTL.
 - gorse_eq_b's clock slew at typical read 97.8 ps against the base's
-  92.6 ps on an unchanged tree in r23; the ECO's rerouting near the clock
-  wires is the likely cause, not traced.
-- Run time: r28's flow took 2 h 05 min with 14 threads and gorse_eq's
-  sign-off 2 h 50 min (DRC 10,209 s). In r27 the whole `make signoff` took
-  6 h 37 min, with the second stepping's sign-off on three cores taking
-  3 h 16 min (DRC 11,729 s). The flow runs with 14 threads by default
-  (`flow/config.mk`), the count of every recorded run since r20, since
-  results repeat exactly only at a fixed count.
+  92.6 ps on an unchanged tree in r23, likely from the ECO's rerouting near
+  the clock wires, not traced. In r29 both read 98.4 ps.
+- Run time: r29's whole `make signoff` took 5 h 45 min: the flow 1 h 59 min
+  with 14 threads, gorse_eq's sign-off 2 h 24 min (DRC 8,635 s) and the
+  second stepping's, on three cores after its ECO, 2 h 35 min (DRC
+  9,220 s). The flow runs with 14 threads by default (`flow/config.mk`),
+  the count of every recorded run since r20, since results repeat exactly
+  only at a fixed count.
+- CI (`make ci`) took 1,750 s on its last run, over the 20 minutes it aims
+  at. Placement of the full design takes most of it.
 
 ## Tools
 
