@@ -107,7 +107,7 @@ failed inside r27's loaded run, passed here inside a loaded run in
 Own checks on the ECO's database, both passed: ``make check-layout``
 (hold buffers 3,066 cells, 2.70% of the standard-cell area, ports on their
 edges) and the scan shift through all eight chains of its netlist.
-``make signoff`` ended at 10:20 with status 0.
+``make signoff`` ended at 10:21 with status 0.
 
 Memory
 ------
