@@ -79,21 +79,21 @@ describes.
 
 The clk tree is a balanced spine from the clk pin to taps at the units,
 register groups and SRAMs (the plan, Clock tree). Both revisions have the
-same tree. On run r23, routed, extracted and repaired, the sign-off gives
-the clock arrival at its 153 port registers after the clk pin as:
+same tree. On run r29, routed, extracted and repaired,
+``make clock-report`` gives the clock arrival at its 139 port registers
+after the clk pin as:
 
 ========== ============== ====================================
 Corner     Mean arrival   Furthest port register from the mean
 ========== ============== ====================================
-slow       3.61 ns        0.27 ns
-typical    2.32 ns        0.20 ns
-fast       1.60 ns        0.16 ns
+slow       3.57 ns        0.32 ns
+typical    2.27 ns        0.21 ns
+fast       1.54 ns        0.14 ns
 ========== ============== ====================================
 
-These are release 1.0's figures. Release 1.1 builds the tree with smaller
-buffers, which moves the mean arrival later (4.08 ns at slow at the tree
-stage in r24, placement estimates). Its routed figures come with that
-release.
+Release 1.0's tree (r23) had its mean at 3.61, 2.32 and 1.60 ns. Sign-off
+counts 151 port registers and reads the furthest at 0.476 ns from their
+mean at slow in r29, against its limit of 0.5 ns.
 
 The port budgets count from that mean, which the hand-off constraints name
 as the reference register of each budget (``-reference_pin``). The chip's
