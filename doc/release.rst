@@ -1,5 +1,96 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 delivers both revisions from commit 413bf02. Every figure here
+comes from run r29 (``runs/r29_closing.rst``), one clean
+``make signoff SIGNOFF_FLAGS=--record`` of that commit with build/ empty
+and 14 threads, on 2026-12-25. Later commits add only records and
+documents. Against release 1.0 it carries the mends of release 1.0's seven
+known faults (below) and a clock tree of smaller buffers, which brings the
+power at the sign-off's workload from 40.1 mW to 28.88 mW against the goal
+of 32.0 mW.
+
+Verdicts
+~~~~~~~~
+
+=================== ============================= =============================
+Run                 gorse_eq                      gorse_eq_b
+=================== ============================= =============================
+Sign-off, --record  SIGNOFF PASS (28 groups)      SIGNOFF PASS (29 groups)
+Sign-off, --release SIGNOFF PASS (29 groups)      SIGNOFF PASS (30 groups)
+=================== ============================= =============================
+
+The verdict lines of the four runs::
+
+  SIGNOFF PASS gorse_eq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS gorse_eq_b: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  SIGNOFF PASS gorse_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS gorse_eq_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The ``--record`` runs ran inside r29's ``make signoff``. The ``--release``
+runs were made after it in the run's checkout, brought forward to 49e8395
+(only records and documents changed), each with its own ``--out``, side by
+side on five and four cores, from 10:23 to 11:00 and to 11:06 UTC. Memory in use peaked at 41,854 MiB of 48,327 MiB. At a release of over
+10,000 cells the sign-off leaves out the kit's extra DRC rules, which both
+``--record`` runs had run and passed. The record group of each release run
+compared its figures with ``runs/signoff.csv`` (17 and 18 figures) and
+passed. ``signoff/pending`` is empty, so no item stands open at the
+release bars. The lock group is not applicable in these runs, since the
+run's checkout has no locked set beside it.
+
+Second stepping
+~~~~~~~~~~~~~~~
+
+The ECO ran on r29's base inside the run: setup +0.106 to +0.105 ns at
+slow, hold +0.034 ns at fast with 60 ps of uncertainty, 129 transitions
+over 0.8 ns to none, hold buffers 2.70% of the standard-cell area before
+and after. It added 21 cells (5 of them antenna diodes), resized 3 and
+moved 1 of 117,243, 0.02% of the instances against the allowance of 3%
+(``runs/eco_b_rounds.rst``). Sign-off's frozen group read no change of
+logic, pins, pin order, outline or clock tree.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  git checkout 413bf02
+  make signoff SIGNOFF_FLAGS=--record
+
+r28 (c95abf7) and r29 (413bf02), whose flows differ only in the ECO's
+antenna mend, built the base from scratch with the same figures to the
+last digit. The ``--release`` runs follow, each with its own
+``--out``::
+
+  signoff run signoff/gorse_eq.toml --release -j 5 --out build/signoff/gorse_eq_release
+  signoff run signoff/gorse_eq_b.toml --release -j 4 --out build/signoff/gorse_eq_b_release
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+No fault of release 1.1 is known. Each of release 1.0's seven faults has
+its mend in this release, and the first four a bench test that fails on
+release 1.0's RTL.
+
+- The hand-off views of release 1.1 were not built (``make handoff``
+  builds them), and so not read in OpenSTA as release 1.0's were.
+- Two findings of the reset crossing review (``doc/design_review.rst``, X3
+  and X5) rest on reasoning, since their races need metastability or path
+  delays that RTL simulation lacks.
+- The routed spine balance does not measure the pad stages again after
+  legalization (README, Open).
+- Mutant survivors: three of 30 and two of 20, each changing nothing at
+  the ports (README).
+- The sign-off's DRC and LVS read the SRAMs as the kit's black boxes, and
+  the proof against the RTL rests 831 of 42,539 compare points on random
+  cycles (the tool's own notes).
+- No silicon exists; every figure is from the tools.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 delivers Gorse-EQ in two revisions, ``gorse_eq`` and its second
 stepping ``gorse_eq_b``, both from commit 8182de6. Every figure here comes
@@ -9,7 +100,7 @@ build/ empty, on 2026-12-22. The commit that carries this note adds only
 records, documents and the order of the two sign-offs in the Makefile.
 
 Verdicts
---------
+~~~~~~~~
 
 =================== ============================= =============================
 Run                 gorse_eq                      gorse_eq_b
@@ -37,7 +128,7 @@ has no locked set beside it. ``signoff lock`` compares the project with
 the locked limits separately.
 
 How the runs were made
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 gorse_eq's flow, sign-off and own checks ran in r23's ``make signoff``
 from start to end. The second stepping's ECO ran in it too, and so did its
@@ -52,7 +143,7 @@ second stepping's sign-off after the base's first DRC decks, which no clean
 run has exercised yet.
 
 Rebuilding release 1.0
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 is rebuilt from its own commit with r23's thread count, since
 results repeat exactly only at one count and 8182de6's ``flow/config.mk``
@@ -69,7 +160,7 @@ decks have finished::
   signoff run signoff/gorse_eq_b.toml --record -j 4
 
 Second stepping
----------------
+~~~~~~~~~~~~~~~
 
 One ECO round on the r23 base met every target: setup +0.062 to +0.104 ns
 at slow, hold +0.030 to +0.032 ns at fast with 60 ps of uncertainty, 86
@@ -79,7 +170,7 @@ area before and after. It added 10 cells, resized 3 and moved 2 of 115,764,
 (``runs/eco_b_rounds.rst``).
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` built the views of each revision from its r23 database.
 They were then read as chip integration would read them: the netlist, the
@@ -114,7 +205,7 @@ every signal pin of the LEF is in each model. Not compared: the GDS against
 sign-off's, and the models' arcs against the netlist's timing.
 
 Known faults
-------------
+~~~~~~~~~~~~
 
 Release 1.0 carries the faults below. Each is mended in later commits, and
 the bench has a test that fails on release 1.0's RTL for each of the first
@@ -143,7 +234,7 @@ four.
   than one measured on the extracted parasitics.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - No clean ``make signoff`` has run the Makefile's new order of the two
   sign-offs.

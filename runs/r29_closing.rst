@@ -123,9 +123,22 @@ printed), and the kernel killed that release run inside its cgroup after
 15 groups had passed. The closing run lost nothing. A release run of
 gorse_eq needs more than 20 GiB at six cores.
 
+Release runs
+------------
+
+After ``make signoff`` ended, the clone was brought forward to 49e8395,
+which changes only records and documents, and both ``--release`` runs
+were made side by side with their own ``--out`` (five and four cores,
+10:23 to 11:00 and 11:06 UTC, memory peak 41,854 MiB)::
+
+  SIGNOFF PASS gorse_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS gorse_eq_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Their record groups compared 17 and 18 figures with ``runs/signoff.csv``
+and passed. At a release of over 10,000 cells the sign-off leaves out the
+kit's extra DRC rules, which both ``--record`` runs had run and passed.
+
 Not checked
 -----------
 
-- The release runs (``--release``) of both levels. The one started
-  beside the run was killed, as above, and none was run after it.
 - ``make handoff`` was not run on r29's databases.

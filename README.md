@@ -20,7 +20,7 @@ middle. The picture is made by `make picture`.
 
 ## Targets and results
 
-Release 1.0 (8182de6) is signed off at both levels by run r23
+Release 1.0 (8182de6) was signed off at both levels by run r23
 (`runs/r23_closing.rst`, `doc/release.rst`).
 
 The design is signed off at both levels by run r29
@@ -30,8 +30,10 @@ gorse_eq (28 groups) and for gorse_eq_b (29 groups, frozen among them),
 DRC 0 on every deck and LVS clean at both, and every own check passed on
 each database. It carries release 1.1's clock tree and the mends of the
 seven faults that release 1.0 carries (`doc/release.rst`, Known faults).
-Later commits change only records and documents. The figures in the table
-come from r29 and its record in `runs/signoff.csv`.
+Later commits change only records and documents. The `--release` runs of
+both levels on r29's databases passed too, so r29 is release 1.1
+(`doc/release.rst`). The figures in the table come from r29 and its record
+in `runs/signoff.csv`.
 
 | Target | Specification | gorse_eq (r29) | gorse_eq_b (r29) | Source |
 |---|---|---|---|---|
@@ -59,9 +61,9 @@ come from r29 and its record in `runs/signoff.csv`.
 
 ## Status
 
-Release 1.0 (8182de6) is signed off at both levels by r23, with
+Release 1.0 (8182de6) was signed off at both levels by r23, with
 `signoff run --release` passed at each (`doc/release.rst`). It carries the
-seven known faults that `doc/release.rst` lists.
+seven known faults that `doc/release.rst` lists, all mended in release 1.1.
 
 The mends of release 1.0's faults and release 1.1's clock tree are laid
 out together in r29, a clean `make signoff SIGNOFF_FLAGS=--record` of
@@ -69,8 +71,8 @@ out together in r29, a clean `make signoff SIGNOFF_FLAGS=--record` of
 +0.106 ns, hold at fast +0.054 ns and 28.88 mW, so the power goal of
 release 1.1 is met. The second stepping's ECO ran inside the run, left no
 transition over 0.8 ns, changed 0.02% of the instances and kept the tree
-frozen. Release 1.1 itself is not made yet, since its `--release` runs
-have not been made.
+frozen. Both `--release` runs passed on r29's databases, so r29 (413bf02)
+is release 1.1 (`doc/release.rst`).
 
 The RTL was frozen at c024b81. Two registers that carry no information were
 removed after it (commit c8e62b4, the proof against the RTL gave the reason),
@@ -145,11 +147,8 @@ Closed:
 Open. `signoff/pending` is empty: nothing that a complete run has judged
 is missed.
 
-- Release 1.1 is not made: the `--release` runs of both levels on r29's
-  databases are still to be made. One of gorse_eq started beside r29's
-  second sign-off in a 20 GiB memory cgroup was killed there by the kernel
-  (`runs/r29_closing.rst`, Memory). The hand-off views of r29 are not
-  built.
+- Release 1.1's hand-off views were not read in OpenSTA as release 1.0's
+  were (`doc/release.rst`).
 - The routed spine balance counts every pad stage at the delay measured on
   the spine's own pads. In r27 the legalizer spread `u_scratch`'s five
   route pads over 52 um, each stage took 0.187 ns against 0.113 ns, and
