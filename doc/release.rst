@@ -52,6 +52,44 @@ moved 1 of 117,243, 0.02% of the instances against the allowance of 3%
 (``runs/eco_b_rounds.rst``). Sign-off's frozen group read no change of
 logic, pins, pin order, outline or clock tree.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` built the views of each revision from its r29 database
+(7 minutes each, side by side), in the run's checkout after the release
+runs. The netlist, the SPEF of the corner and the mode's SDC were then read
+in OpenSTA with the kit's standard-cell and SRAM Liberty of that corner and
+propagated clocks, one session for each corner and mode. Worst slacks in
+ns, beside sign-off's:
+
+========== ====== ======= ================ ================ ===================
+Revision   Corner Mode    Setup, OpenSTA   Hold, OpenSTA    Sign-off setup/hold
+========== ====== ======= ================ ================ ===================
+gorse_eq   slow   func    +0.1059          +0.1320          +0.1059 / +0.1320
+gorse_eq   slow   capture +0.1059          +0.1320          +0.1059 / +0.1320
+gorse_eq   slow   shift   +22.1446         +0.1320          +22.1444 / +0.1320
+gorse_eq   fast   func    +3.1852          +0.0537          +3.1854 / +0.0537
+gorse_eq   fast   capture +3.1852          +0.0537          +3.1854 / +0.0537
+gorse_eq   fast   shift   +26.9061         +0.0537          +26.9064 / +0.0537
+gorse_eq_b slow   func    +0.1053          +0.1100          +0.1053 / +0.1100
+gorse_eq_b slow   capture +0.1053          +0.1100          +0.1053 / +0.1100
+gorse_eq_b slow   shift   +22.1453         +0.1099          +22.1454 / +0.1099
+gorse_eq_b fast   func    +3.1851          +0.0336          +3.1855 / +0.0336
+gorse_eq_b fast   capture +3.1851          +0.0336          +3.1855 / +0.0336
+gorse_eq_b fast   shift   +26.9062         +0.0336          +26.9066 / +0.0336
+========== ====== ======= ================ ================ ===================
+
+Every reading agrees with sign-off within 0.4 ps. A first reading of
+shift in the session that had read the func and capture constraints before
+it gave a setup slack of +16.70 ns at slow, since their case analysis
+stayed in force, so capture and shift were read again in sessions of their
+own. The table gives those readings.
+
+The abstract LEF of each revision gives 2,990.88 x 1,508.22 um and 110
+pins, 108 of them signal pins, and the two LEFs are equal but for their
+names. Not compared: the GDS against sign-off's, and the Liberty models'
+arcs against the netlist's timing.
+
 Rebuilding release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -75,8 +113,6 @@ No fault of release 1.1 is known. Each of release 1.0's seven faults has
 its mend in this release, and the first four a bench test that fails on
 release 1.0's RTL.
 
-- The hand-off views of release 1.1 were not built (``make handoff``
-  builds them), and so not read in OpenSTA as release 1.0's were.
 - Two findings of the reset crossing review (``doc/design_review.rst``, X3
   and X5) rest on reasoning, since their races need metastability or path
   delays that RTL simulation lacks.

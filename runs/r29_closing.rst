@@ -138,7 +138,15 @@ Their record groups compared 17 and 18 figures with ``runs/signoff.csv``
 and passed. At a release of over 10,000 cells the sign-off leaves out the
 kit's extra DRC rules, which both ``--record`` runs had run and passed.
 
+Hand-off views
+--------------
+
+``make handoff`` then built both revisions' views in 7 minutes each, and
+OpenSTA read them at slow and fast in every mode within 0.4 ps of
+sign-off's slacks (``doc/release.rst``, Release 1.1).
+
 Not checked
 -----------
 
-- ``make handoff`` was not run on r29's databases.
+- The hand-off GDS against sign-off's, and the Liberty models' arcs
+  against the netlist's timing.

@@ -134,10 +134,10 @@ Closed:
   32.0 mW and release 1.0's 40.1 mW.
 - Hand-off views: `make handoff` writes GDS, abstract LEF, netlist, SPEF,
   the SDC of each mode and Liberty models per corner, each corner in a
-  session of its own (`doc/integration.rst`). Release 1.0's views of both
-  revisions were read in OpenSTA at slow and fast in every mode, and match
-  sign-off within 5 ps (`doc/release.rst`). No views of r27, r28 or r29
-  were built.
+  session of its own (`doc/integration.rst`). Release 1.1's views of both
+  revisions (r29) were read in OpenSTA at slow and fast in every mode and
+  match sign-off within 0.4 ps (`doc/release.rst`), as release 1.0's did
+  within 5 ps.
 - Own checks: floorplan and chains (CI), u_pinv reset paths (CI), layout
   figures, clock report at any corner, scan shift, four-state reset, N-wells
   around the SRAMs, each seen failing on a bad input.
@@ -147,8 +147,6 @@ Closed:
 Open. `signoff/pending` is empty: nothing that a complete run has judged
 is missed.
 
-- Release 1.1's hand-off views were not read in OpenSTA as release 1.0's
-  were (`doc/release.rst`).
 - The routed spine balance counts every pad stage at the delay measured on
   the spine's own pads. In r27 the legalizer spread `u_scratch`'s five
   route pads over 52 um, each stage took 0.187 ns against 0.113 ns, and
